@@ -1,0 +1,330 @@
+Kidlington-VTU specification
+============================
+
+Kidlington-VTU is the volume-texture address and trilinear filter unit of
+one shader core. It turns each pixel's (u, v, w) coordinate into the
+eight texels of a 2 x 2 x 2 footprint, reads them through a 16 KB two-way
+cache, and blends them into one RGBA8 colour. The block is hardened flat
+in ASAP7 at 1.1 GHz with nine SRAM macros. What is seen at its ports and
+registers is in the interface page; this page says how the block is
+built, and derives its sizes, latencies and margins.
+
+Overview
+--------
+
+A quad flows through nine units, each a module of its own:
+
+==============  ================  ===================================================  =====
+Unit            Module            Work                                                  Cycles
+==============  ================  ===================================================  =====
+input           ``vtu_shd_in``    request register, quad credits                        1
+address         ``vtu_addr``      level, fixed point, wrap, bricks, level start lines   4
+coalescer       ``vtu_coalesce``  distinct lines, passes, tap maps, slot order          3
+tag             ``vtu_tag``       tag lookup, victim, L2 requests, tag walk             2
+queue           ``vtu_queue``     pending-quad queue, one row a pass                    0
+data            ``vtu_data``      fills, bank reads, bank output registers              2
+staging         ``vtu_stage``     staging register file, lane scheduling                2
+lanes           ``vtu_lane``      x, y and z blends                                     3
+response        ``vtu_rsp``       colour collection, response register                  1
+==============  ================  ===================================================  =====
+
+The fixed stages add up to 18 cycles. Beside the pipeline sit
+``vtu_regs`` (descriptors, counters, CTRL and the core side of the
+register port), ``vtu_cfg_port`` (the clk_cfg side), and ``vtu_clkctl``
+(reset synchronizers, activity tracking and the root clock gates).
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``vtu_sram_bank``, ``vtu_sram_tag``, ``vtu_sram_queue``, ``vtu_icg`` and
+``vtu_sync``.
+
+The parameter ``LANES`` (1 or 2) sets the number of filter lanes. With two
+lanes the block filters a quad in two cycles, which matches the cache's
+rate of one quad every two cycles.
+
+Cycle counting
+~~~~~~~~~~~~~~
+
+Cycle 0 is the cycle in which ``shd_req_valid`` and ``shd_req_ready`` are
+both high. On an idle unit a quad that needs one line, with every lookup a
+hit, then moves as follows:
+
+=====  ======================================================================
+Cycle  Event
+=====  ======================================================================
+1      request register holds the quad; address stage 1 reads the descriptor
+5      address output buffer holds the quad
+8      coalescer output holds the first pass
+8      tag macros read
+9      tags compared, victim chosen, row registered
+10     row at the queue head; bank macros read
+11     bank outputs registered at the end of the cycle
+12     staging file written at the end of the cycle
+13     staging file read into the lane input registers
+14-16  x, y and z blends
+17     response register loaded at the end of the cycle
+18     ``shd_rsp_valid`` high
+=====  ======================================================================
+
+With LANES = 2 the second pair of pixels reads the staging file one cycle
+later, so the quad above answers in cycle 19. The latency of an all-hit
+quad of one pass is
+
+    18 + (lookup cycles - 1) + (bank read cycles - 1) + (4 / LANES - 1)
+    - overlap
+
+where the overlap is explained under the data unit. A lookup cycle reads
+one even and one odd set. A bank read cycle reads one word from each bank.
+
+Internal records
+----------------
+
+These are the records passed between units. Field positions are given
+where a record is stored in a memory or crosses a module boundary as a
+vector; bit 0 is the least significant.
+
+Address record
+~~~~~~~~~~~~~~
+
+``vtu_addr`` writes one address record a quad into its six-entry output
+buffer, and ``vtu_coalesce`` takes it with a valid/ready handshake. For
+each pixel p:
+
+=====================  =====  ======================================================
+Field                  Bits   Meaning
+=====================  =====  ======================================================
+``start``              34     first line of the pixel's level
+``level``              4      effective level L
+``ex``, ``ey``         4, 4   log2 of the level's bricks in x and y
+``bx``, ``by``, ``bz``  9, 10, 10  brick of the first tap (i0x >> 2, i0y >> 1, i0z >> 1)
+``xlow``               2      i0x bits 1:0
+``code_x/y/z``         2 each where the second tap lies (below)
+``frac_x/y/z``         8 each weights, 0 where the axis is clamped or has size 1
+=====================  =====  ======================================================
+
+and for the quad ``mask`` (4) and ``tag`` (13). The second-tap code of an
+axis is:
+
+====  ========================  ===================================================
+Code  Name                      Second tap
+====  ========================  ===================================================
+0     next texel                first tap + 1, in the same brick
+1     next brick                in the next brick along the axis (first + 1)
+2     wrapped to another brick  in brick 0 along the axis (repeat at the far edge)
+3     wrapped inside the brick  at the start of the same brick
+====  ========================  ===================================================
+
+An axis whose weight is 0 (clamped, or size 1) gets code 0 when the first
+tap's next texel lies in the same brick, and code 3 otherwise, so both
+taps always lie in one line and the two z planes always differ in
+parity. The second tap's low bits follow from the code: in x,
+``x1[1:0] = xlow + 1`` for code 0 and 0 otherwise; in y and z the first
+tap's bit 0 is 0 for code 0 and 1 otherwise, and the second tap's bit 0 is
+its inverse.
+
+Pass record
+~~~~~~~~~~~
+
+``vtu_coalesce`` sends one pass record a pass to ``vtu_tag`` (valid/ready):
+
+==================  ====  ==============================================================
+Field               Bits  Meaning
+==================  ====  ==============================================================
+``slot_valid``      8     slots 0 to n-1 are valid, n from 0 to 8
+``slot_line``       8x34  line address of each slot, ascending with the slot number
+``slot_lookup``     8x3   lookup cycle of the slot's set, counted within its parity
+``lookups``         4     lookup cycles for the pass, max over both parities
+row fields          254   as in the pending-quad row, with ways and fill flags 0
+==================  ====  ==============================================================
+
+Slots of one set carry the same lookup number. Within each parity the
+lookup numbers run 0, 1, ... in any order of sets.
+
+Pending-quad row
+~~~~~~~~~~~~~~~~
+
+One row a pass, 254 of the 256 bits of the queue macro (bits 255 and 254
+are written 0):
+
+=========  ===================  ==================================================
+Bits       Field                Meaning
+=========  ===================  ==================================================
+95:0       ``frac``             pixel p: x in 24p+7:24p, y 24p+15:24p+8, z 24p+23:24p+16
+159:96     ``slot``             slot j in 96+8j+7:96+8j: way (bit 7) and set (6:0)
+167:160    ``fill``             bit j: slot j waits for its fill
+175:168    ``pass_code``        pixel p in 168+2p+1:168+2p: 0 absent, 1 whole, 2 lower z plane, 3 upper z plane
+239:176    ``tap_map``          pixel p in 176+16p+15:176+16p, below
+240        ``last``             last pass of the quad
+253:241    ``tag``              the quad's tag
+=========  ===================  ==================================================
+
+A pixel's tap map holds ``xlow`` in bits 1:0, ``code_x`` in 3:2,
+``code_y`` in 5:4, ``code_z`` in 7:6 and the line mask in 15:8. Bit j of
+the line mask is set when the pixel uses slot j in this pass.
+
+Slot ``{way, set}`` is also the address of the line's words in the four
+data banks, so the data unit needs no other table.
+
+Locating a tap
+~~~~~~~~~~~~~~
+
+A pixel uses one or two bricks along each axis: two for codes 1 and 2, one
+for codes 0 and 3. In a pass with pass code 2 or 3 it uses one z plane
+only. Its lines, in address order, are the bricks in the order
+``(z, y, x)``, most significant first, where along each axis the second
+tap's brick comes first for code 2 (it lies at a lower address) and
+second for code 1. The pixel's r-th line in that order is the slot of the
+r-th set bit of its line mask, counted from bit 0.
+
+Tap (a, b, c) (first or second tap in x, y and z) then lies in word
+``k = 2 x_a[1] + z_c[0]`` of its line, at texel ``x_a[0] + 2 y_b[0]`` of the
+word. Example: xlow = 3 with code_x = 1, code_y = 0, code_z = 1, pass code 1:
+two x bricks, one y brick and two z bricks, four lines in the order
+(z0, x0), (z0, x1), (z1, x0), (z1, x1). The x taps use words
+2 + z[0] (x0 = 3) and z[0] (x1 = 0).
+
+Pass rules
+~~~~~~~~~~
+
+A pass holds at most 8 distinct lines and at most 2 lines of one set, so
+that all its lines can be resident together. A pixel is split between
+passes only at whole z planes. One z plane of one pixel needs at most four
+lines, at most two of one set, because its two x bricks are adjacent lines
+of different parity. A quad whose pixels are all masked sends one pass
+with no slots. The quad's last pass has ``last`` set.
+
+The coalescer takes pixels in order 0 to 3. It places a pixel whole in
+the current pass when the lines that it adds keep the pass within the
+rules. Otherwise it places the pixel's lower plane if that fits, closes
+the pass, and continues with what is left of the pixel in a new pass.
+Line order within each pass is ascending, which makes the line masks
+above well defined.
+
+Units
+-----
+
+Input (vtu_shd_in)
+~~~~~~~~~~~~~~~~~~
+
+The request register takes a quad when ``shd_req_valid`` and
+``shd_req_ready`` are high. ``shd_req_ready`` is a register output. It is
+high when a quad credit is free and the block accepts requests (out of
+reset, tag walk done, no invalidation pending). There are six credits, one
+for each entry of the address output buffer. A credit is taken when a
+quad is accepted and returned when the coalescer takes the quad's address
+record, so the address pipeline never stalls.
+
+Address (vtu_addr)
+~~~~~~~~~~~~~~~~~~
+
+Four stages. The first reads the descriptor (a combinational mux in
+``vtu_regs``) and decodes the FP32 fields. The level and fixed-point
+arithmetic follow the interface page exactly. The level start is
+computed without an adder tree: the exponent ``e_l = ex_l + ey_l + ez_l``
+falls by at least 1 per level until it reaches 0, so the terms with
+``e_l > 0`` are distinct powers of two and are ORed, and each level with
+``e_l = 0`` adds 1. A six-entry buffer holds finished records.
+
+Coalescer (vtu_coalesce)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two lines of one quad are equal exactly when their level and brick
+coordinates are equal, because levels occupy disjoint line ranges. The
+coalescer therefore compares brick coordinates per axis (eight values per
+axis) and levels, instead of 34-bit addresses. It builds the distinct
+lines, their sets and their order from these matrices, splits passes by
+the rules above, and emits the pass record. It stalls locally while it
+sends a split quad's passes.
+
+Tag (vtu_tag)
+~~~~~~~~~~~~~
+
+The tag macros are single-port, one per way and set parity. A lookup
+cycle reads one even set and one odd set, both ways each, for every slot
+whose lookup number is that cycle. All slots of a pass in one set are
+compared against that single read; the victim is chosen after the
+compares and is never a way that the pass uses. One slot that misses
+takes the LRU way unless the pass hits the other way; two slots that miss
+in one set take way 0 (lower slot) and way 1. LRU bits (128) are flops.
+
+A lookup whose set matches an allocation that is not yet written into the
+macro takes the forwarded new tag. A tag write takes the macro's port for
+one cycle, so a lookup of that parity waits a cycle behind it.
+
+When a pass's lookups are done, its missing lines are requested from the
+L2 in slot order, one request a cycle, so the k-th fill returned for the
+pass belongs to its k-th slot with a fill flag. Each looked-up slot adds 1
+to the hit or the miss counter.
+
+After a core reset, and for a CTRL invalidate once the unit is empty, a
+walk writes every entry of the four tag macros invalid in 64 cycles and
+clears the LRU bits.
+
+Queue (vtu_queue)
+~~~~~~~~~~~~~~~~~
+
+The queue holds up to 64 rows in the 64 x 256 macro, one row a pass, plus
+the row in lookup and the row at the head in registers. A row enters the
+queue when its first lookup is done. When the queue is empty and the head
+is free, that row goes straight to the head, and the results of its later
+lookups are written into the head register as they come. Otherwise the
+row waits in the tail register until its lookups are done and is then
+written to the macro. The single port is written once and read once a
+pass, so at full rate it is busy every cycle.
+
+Data (vtu_data)
+~~~~~~~~~~~~~~~
+
+The data unit works on the head row. It writes the pass's fills into all
+four banks at slot ``{way, set}`` as they arrive (the k-th fill to the
+k-th flagged slot), and reads for each bank, every cycle, the word of the
+lowest slot that is ready and still needed. A slot is ready when its
+lookup is done and, if it waits for a fill, the fill is written. Reads of
+the slots found by the first lookups start while the later lookups of the
+same pass go on: this is the overlap in the latency sum. The 512 bank
+output bits are registered.
+
+Staging (vtu_stage)
+~~~~~~~~~~~~~~~~~~~
+
+Sixteen entries of four texels in flops: two halves of four pixels, and
+two entries a pixel keyed by z parity. A texel of an entry of parity p
+comes from bank p or bank p + 2, at one of four positions, so each texel
+has eight write sources. Entry texel ``a + 2b`` holds tap (a, b) of the
+plane. A quad takes a half at its first pass's first write, and its
+passes all write the same half, which reassembles split footprints. The
+lanes never stall: once the quad's last write is done, its pixels are
+read in order, LANES a cycle, so the cycle of a half's last read is known
+in advance, and the data unit may start a new quad in a half whose last
+read comes no later than the new first write.
+
+Lanes (vtu_lane)
+~~~~~~~~~~~~~~~~
+
+Each lane takes one pixel a cycle: eight texels and three weights in its
+input register, then x, y and z blend stages. A blend is computed as
+``A + (((B - A) * f + 128) >> 8)`` with an arithmetic shift, which equals
+the interface page's formula bit for bit and needs one signed 9 x 8
+multiplier instead of two.
+
+Response (vtu_rsp)
+~~~~~~~~~~~~~~~~~~
+
+Collects the four colours, zeroes masked pixels, and loads the response
+register. Responses leave in request order because passes are served in
+order.
+
+Clocks, resets and power
+------------------------
+
+``clk_core`` clocks everything except the clk_cfg side of the register
+port. Each domain has a reset synchronizer (asynchronous assertion,
+synchronous release); every other flop has a synchronous reset or none.
+In scan mode the synchronizers are bypassed.
+
+Four root clock gates, one for each unit group (front end: input, address
+and coalescer; tag and queue; data and staging; lanes and response), are
+enabled from activity in ``vtu_clkctl``. A group's clock runs while any
+quad is in flight, a request is offered, the tag walk runs, the core is in
+reset, or within eight cycles after any of these. The register file and
+the clock control stay on the free-running clock. The SRAM clock pins are
+not gated; their ``ce`` pins are low when idle. In scan mode the gates'
+test inputs hold them open.
