@@ -74,6 +74,49 @@ quad of one pass is
 where the overlap is explained under the data unit. A lookup cycle reads
 one even and one odd set. A bank read cycle reads one word from each bank.
 
+Latency
+~~~~~~~
+
+Let R be the cycle of the pass's last bank read. The staging file is
+written two cycles later, the lanes read the quad's pixels in the
+following 4 / LANES cycles, and the response comes five cycles after the
+first lane read, so an all-hit quad of one pass answers in
+
+    18 + (R - 10) + (4 / LANES - 1) cycles.
+
+The row reaches the head in cycle 10 with the slots of its first lookup
+ready, and each later lookup makes its slots ready one cycle after the
+one before. Every line gives at most one word to each bank, and a pass
+holds at most eight lines, so no bank reads more than eight words, and a
+pass looks up at most eight sets of one parity. Since a bank reads a ready
+slot in the cycle it becomes ready unless it is busy with an earlier one,
+R is at most 10 + 7. The worst one-pass all-hit quad therefore answers in
+18 + 7 + 1 = 26 cycles with two lanes and 28 with one. Example (design
+review case N1): eight lines in eight even sets, each giving one word
+from bank 0 and one from bank 1, are read in cycles 10 to 17, one line a
+cycle right behind its lookup, so R = 17 and the quad answers in cycle 26.
+
+A quad that is split into passes is bounded by the lookup rate of the four
+tag macros. With C lookup cycles over all its passes, all hits and an
+otherwise empty unit, it answers within 18 + (C - 1) + 7 + (4 / LANES - 1)
+cycles, because the next pass's lookups follow the last one without a gap
+and its reads end at most seven cycles after its last lookup. A quad of 32
+lines in 32 even sets (C = 32) is the worst case, 57 cycles with two
+lanes. Misses add the L2's latency and one cycle for every tag write that
+delays a lookup.
+
+Cycle budget
+~~~~~~~~~~~~
+
+At the slow corner a 909 ps cycle leaves about 790 ps of logic between
+flops once the 27 ps setup uncertainty, 5% derate, clock-to-output and
+setup are taken off. A stage that starts at an SRAM output has about
+560 ps, because the macros' clock-to-output is 218 ps plus a 10% derate
+for their typical-only timing. The stages are cut so that the longest
+logic in any one of them is a 34-bit add with a small mux in front, a
+27-bit compare followed by the victim choice, or one 9 x 8 multiply and
+add of a blend.
+
 Internal records
 ----------------
 
@@ -100,8 +143,13 @@ Field                  Bits   Meaning
 ``frac_x/y/z``         8 each weights, 0 where the axis is clamped or has size 1
 =====================  =====  ======================================================
 
-and for the quad ``mask`` (4) and ``tag`` (13). The second-tap code of an
-axis is:
+and for the quad ``mask`` (4) and ``tag`` (13). The record is 445 bits.
+Pixel p occupies bits 107p+106 to 107p, with ``start`` in 33:0,
+``level`` 37:34, ``ex`` 41:38, ``ey`` 45:42, ``bx`` 54:46, ``by`` 64:55,
+``bz`` 74:65, ``xlow`` 76:75, ``code_x`` 78:77, ``code_y`` 80:79,
+``code_z`` 82:81, ``frac_x`` 90:83, ``frac_y`` 98:91 and ``frac_z``
+106:99 of that field. The mask is in bits 431:428 and the tag in 444:432.
+The second-tap code of an axis is:
 
 ====  ========================  ===================================================
 Code  Name                      Second tap
@@ -328,3 +376,39 @@ reset, or within eight cycles after any of these. The register file and
 the clock control stay on the free-running clock. The SRAM clock pins are
 not gated; their ``ce`` pins are low when idle. In scan mode the gates'
 test inputs hold them open.
+
+Protocol models
+---------------
+
+Two Murphi models under ``model/`` were checked before the cache RTL was
+written. ``make model`` runs them with Rumur (about four minutes); each is
+also run once with its fix taken out, and must then fail.
+
+``l2_link.m`` holds the line requests and fills between the VTU and the
+L2, with the in-order rule and the core reset. A fill that the VTU does
+not owe, or that comes out of order, is an error. It shows that the L2's
+response path must be reset together with the core: with the L2 keeping
+its queue across a core reset, a fill owed from before the reset arrives
+after it.
+
+``tag_pipeline.m`` holds the tag, queue and data pipeline cycle by cycle:
+the tag macros, LRU bits, pending tag writes, the compare stage with its
+snapshot of the macros, the tail, queue and head rows, the line request
+buffer, the L2's owed fills and the contents of the data banks. It uses
+three sets (two even, one odd), three lines in one even set and one in
+each other set, and six pass shapes, which is the smallest case in which
+lookups of one parity take two cycles and a set must evict. It checks that
+every fill lands in its own line's slot, that every read finds its own
+line's data, and that the pipeline never stops. Without forwarding it
+finds case R1 of the design review (a pass reads another line's data);
+with requests sent in lookup order it finds case R2. Both counterexamples
+are directed tests of the bench.
+
+Writing the models settled three points that the plan had left open: the
+tag write goes to the macro in the cycle after the compare, so the next
+lookup of that parity waits a cycle and the lookup in between is
+forwarded; a pass's requests are sent only after all its lookups, so the
+fill flags are complete when its first fill comes back; and the data unit
+takes fills only for the head pass once all its lookups are done. The
+models leave out the address unit, the coalescer, the bank and staging
+timing, and queues longer than one row; the bench covers those.
