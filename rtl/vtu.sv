@@ -44,6 +44,7 @@ module vtu #(
   logic clk_data;
   logic clk_lane;
   logic quad_accepted;
+  logic walk_start;
   logic walk_busy;
   logic unit_busy;
 
@@ -58,6 +59,7 @@ module vtu #(
     .req_offered   (shd_req_valid),
     .quad_accepted (quad_accepted),
     .quad_answered (shd_rsp_valid),
+    .walk_start    (walk_start),
     .walk_busy     (walk_busy),
     .unit_busy     (unit_busy),
     .clk_front     (clk_front),
@@ -99,7 +101,6 @@ module vtu #(
   logic [33:0] desc_base_line;
   logic [18:0] desc_format;
   logic        accept_enable;
-  logic        walk_start;
   logic [2:0]  hit_incr;
   logic [2:0]  miss_incr;
 
@@ -227,26 +228,28 @@ module vtu #(
   logic [253:0] head_row;
   logic [7:0]   head_done;
   logic [31:0]  head_need;
+  logic         head_complete;
   logic         head_pop;
 
   vtu_queue u_queue (
-    .clk         (clk_tagq),
-    .clk_sram    (clk_core),
-    .rst_n       (core_rst_n),
-    .q_ready     (q_ready),
-    .q_new_valid (q_new_valid),
-    .q_new_row   (q_new_row),
-    .q_new_done  (q_new_done),
-    .q_upd_valid (q_upd_valid),
-    .q_upd_done  (q_upd_done),
-    .q_upd_way   (q_upd_way),
-    .q_upd_fill  (q_upd_fill),
-    .q_complete  (q_complete),
-    .head_valid  (head_valid),
-    .head_row    (head_row),
-    .head_done   (head_done),
-    .head_need   (head_need),
-    .head_pop    (head_pop)
+    .clk           (clk_tagq),
+    .clk_sram      (clk_core),
+    .rst_n         (core_rst_n),
+    .q_ready       (q_ready),
+    .q_new_valid   (q_new_valid),
+    .q_new_row     (q_new_row),
+    .q_new_done    (q_new_done),
+    .q_upd_valid   (q_upd_valid),
+    .q_upd_done    (q_upd_done),
+    .q_upd_way     (q_upd_way),
+    .q_upd_fill    (q_upd_fill),
+    .q_complete    (q_complete),
+    .head_valid    (head_valid),
+    .head_row      (head_row),
+    .head_done     (head_done),
+    .head_need     (head_need),
+    .head_complete (head_complete),
+    .head_pop      (head_pop)
   );
 
   logic [511:0] bank_word;
@@ -254,6 +257,8 @@ module vtu #(
   logic [11:0]  bank_slot;
   logic         bank_half;
   logic         pass_start;
+  logic         pass_half;
+  logic         pass_first;
   logic         quad_done;
   logic [1:0]   half_free;
 
@@ -265,12 +270,15 @@ module vtu #(
     .head_row      (head_row),
     .head_done     (head_done),
     .head_need     (head_need),
+    .head_complete (head_complete),
     .head_pop      (head_pop),
     .l2_fill_valid (l2_fill_valid),
     .l2_fill_ready (l2_fill_ready),
     .l2_fill_data  (l2_fill_data),
     .half_free     (half_free),
     .pass_start    (pass_start),
+    .pass_half     (pass_half),
+    .pass_first    (pass_first),
     .bank_word     (bank_word),
     .bank_valid    (bank_valid),
     .bank_slot     (bank_slot),
@@ -293,6 +301,8 @@ module vtu #(
     .rst_n          (core_rst_n),
     .head_row       (head_row),
     .pass_start     (pass_start),
+    .pass_half      (pass_half),
+    .pass_first     (pass_first),
     .bank_word      (bank_word),
     .bank_valid     (bank_valid),
     .bank_slot      (bank_slot),

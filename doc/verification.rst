@@ -1,0 +1,180 @@
+Kidlington-VTU verification
+===========================
+
+We check the block at its ports with one self-checking testbench
+(``tb/vtu_tb.sv``) that plays command files written by the reference
+model. The model, ``model/vtu_model.py``, is built from the interface page
+alone and is bit-exact at the response and register ports. It decodes the
+FP32 coordinates, finds each pixel's eight taps and their lines, filters
+them, and holds the register file. It has no cache of its own. The
+generator, ``model/gen_vectors.py``, follows just enough of the cache to
+know which lines are resident while no set has held more than two lines,
+and it predicts the hit and miss counters only while that holds.
+
+Running
+-------
+
+The files in ``tests/cases`` are generated and checked in. The first
+command below rewrites them after a change to the model or the generator,
+the second regenerates into a temporary folder and exits with 1 if any
+file differs, and the third runs the model's own tests (pytest is not part
+of the base machine, so it must be installed first)::
+
+    python3 model/gen_vectors.py
+    python3 model/gen_vectors.py --check
+    python3 -m pytest model/test_model.py
+
+Every test draws from its own random stream, seeded from a
+fixed generator seed and the test name, so a test can be edited without
+disturbing the others. ``model/test_model.py`` holds the worked examples of
+the interface page (the u = 2^40 wrap, the 16 x 16 x 2 level layout) and
+hand-computed blends.
+
+Tests
+-----
+
+The bench runs once for each test, with ``+test=<name>``, and reads
+``tests/cases/<name>.hex``.
+
+============  =====  ===========================================================
+Test          Quads  Contents
+============  =====  ===========================================================
+workload      1120   Warm-up of a 16 x 16 x 4 texture (64 lines, all resident),
+                     then 1,104 magnified quads at full rate inside the steady
+                     window and a 1,000-cycle idle window
+misses        469    Working set eight times the cache, seven L2 settings from
+                     1 to 300 cycles with withheld fills and request stalls,
+                     each footprint issued twice back to back in a third of cases,
+                     descriptors changed between bursts
+split         280    60 quads of 9 to 32 lines or four lines of one set behind
+                     a 200-cycle L2, enough to fill the 64-row queue, then
+                     split and one-pass quads mixed at full rate
+directed      166    Lines 0, 64, 65, 128 and 129 missing in one pass, two
+                     lines of one set in one pass, back-to-back quads on set 65,
+                     repeat and clamp at sizes 4, 2 and 1, split pixels of
+                     every shape, the worst one-pass hit quad and a one-line
+                     quad timed alone
+special       344    NaN, infinities, denormals of both signs, -0.0, huge and
+                     tiny coordinates, levels past ``last_level``, size fields
+                     of 0, 11 and above 11, masked and all-masked quads, all
+                     eight descriptors
+regs          163    Read-back of every register, unmapped and byte-offset
+                     addresses, exact counters from a cold cache, counter
+                     wrap, descriptor rewrites at rest and in flight, CTRL
+                     INVALIDATE under traffic with a changed memory seed
+resets        215    Core reset with quads in flight and fills owed, register
+                     port reset with quads and a read outstanding, a request
+                     and register accesses right after each reset
+random        2000   Seeded mix of all of the above except resets
+============  =====  ===========================================================
+
+The workload quads are the ones the throughput goal is measured on, so the
+generator asserts for each of them, from the model's own tap addresses,
+that the quad needs at most four lines and at most two of each set parity,
+that no bank supplies more than two words, and that each pixel's taps lie
+in two words. Every one of them has ``latency_check`` set. The worst
+one-pass quad in ``directed`` uses a 16 x 16 x 2 texture based in set 0:
+its pixels take x taps 0 and 1, z taps 0 and 1, and y taps 1 and 2, 5 and
+6, 9 and 10, 13 and 14, which gives eight lines in eight even sets.
+
+The largest file (``random``) holds about 2,300 commands, so a bench memory
+of 4,096 words takes any of them.
+
+Command files
+-------------
+
+Each line of a file is one 768-bit command written as 192 hex digits, most
+significant first, for ``$readmemh``. The first line is a ``//`` comment
+naming the generator. The stream stops at an END command or at the first
+all-zero word. The opcode is in bits 767:760 and the payload below it.
+
+======  ==========  ==============================================================
+Op      Name        Payload
+======  ==========  ==============================================================
+0x01    REQ         request word in 419:0, expected response in 564:420,
+                    alternative response in 709:565, ``alt_valid`` in 710,
+                    ``latency_check`` in 711, idle cycles before
+                    ``shd_req_valid`` rises in 743:712
+0x02    CFG_WR      address in 11:0, data in 43:12
+0x03    CFG_RD      address in 11:0, expected data in 75:44, compare mask in 107:76
+0x04    CFG_WAIT    none
+0x05    DRAIN       extra idle cycles in 31:0
+0x06    MEM_SEED    memory seed in 31:0
+0x07    CORE_RESET  ``rst_core_n`` low time in clk_core cycles in 31:0 (at least 2)
+0x08    CFG_RESET   ``rst_cfg_n`` low time in clk_cfg cycles in 31:0
+0x09    L2_MODE     minimum fill latency in 15:0, maximum in 31:16, chance out of
+                    256 that a fill is withheld in a cycle in 39:32, chance that
+                    ``l2_req_ready`` is low in 47:40
+0x0A    MARK        mark number in 7:0
+0x0F    END         none
+======  ==========  ==============================================================
+
+A REQ is held on the port until it is accepted, and only then does the
+bench move on. Register commands do not wait for their acknowledge, but
+each one waits for the previous access to finish. DRAIN waits for every
+owed response and for the register port, then idles. A core reset drops
+every quad without a response, empties the L2 model, and the bench waits
+for ``shd_req_ready`` before the next REQ. The L2 model starts at a latency
+of 20 cycles with no stalls. The files issue L2_MODE again after every core
+reset, so it does not matter whether the bench keeps the setting.
+
+Marks 1 and 2 open and close the steady window of ``workload`` (the first
+quad accepted after mark 1 is the first one counted, and mark 2 takes
+effect after the last counted response). Marks 3 and 4 bound the idle
+window.
+
+Alternative responses
+~~~~~~~~~~~~~~~~~~~~~
+
+With ``alt_valid`` clear the response must equal the expected word. With it
+set, a quad accepted after ``cfg_ack`` of the most recent register write
+has risen must give the expected word, and one accepted before may give
+either word. The generator sets it in two places:
+
+* A descriptor register written while quads that use it are in flight.
+  Quads issued after the write expect the new value with the old one as
+  the alternative. Quads issued before it, since the last DRAIN, expect the
+  old value with the new one as the alternative, because the interface lets
+  them see either.
+* CTRL INVALIDATE under traffic after a memory seed change. Quads issued
+  between the write and the next register command expect the new seed's
+  texels, with the cached (old seed) texels as the alternative.
+
+Only one register changes in each such window, so every quad has exactly
+two possible answers.
+
+Counters and STATUS
+~~~~~~~~~~~~~~~~~~~
+
+A counter read is compared in full only when the generator knows the exact
+count. That needs a known cache (no set has held a third line since the
+last core reset or invalidate), quads that fit one pass (at most eight
+lines, at most two of one set), no quad in flight at the read, and no quad
+issued before the read completes. Otherwise the mask is 0. A read of
+STATUS expects READY set and compares BUSY only when no quad is in flight.
+
+Lines are counted from the taps that carry weight. When an axis has weight
+0 and its second tap falls in another brick, the interface does not say
+whether that line is looked up, so the generator stops predicting the
+counters after such a pixel and never uses one in a quad that is timed or
+relied on to hit.
+
+Memory content
+--------------
+
+The L2 model returns a fixed function of the address, so the bench needs
+no memory image. The 32-bit texel at byte address A (a multiple of 4) with
+memory seed S is computed with 32-bit wraparound as::
+
+    x = ((A >> 2) mod 2^32) xor S
+    h = x * 0x9E3779B1
+    h = h xor (h >> 16)
+    h = h * 0x85EBCA6B
+    h = h xor (h >> 13)
+
+with R in bits 7:0, G in 15:8, B in 23:16 and A in 31:24. The fill for line
+L carries the texels at byte addresses 64 L + 4 i in bits 32 i + 31 to
+32 i, for i from 0 to 15. The seed starts at 0 and changes only right after
+a DRAIN. The ``regs`` test changes it without an invalidate to prove that
+hits return the cached texels, and ``resets`` changes it after a core
+reset so that a fill owed from before the reset would be caught.

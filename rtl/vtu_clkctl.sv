@@ -1,0 +1,109 @@
+// Reset synchronizers, quad activity tracking and the four root clock gates.
+// All four gates share one enable, which is high while a quad is in flight, a
+// request is offered, a tag walk is asked for or runs, or the core is in
+// reset, and for eight cycles after the last of these ends so that every
+// group clocks out its final state.
+
+module vtu_clkctl (
+  input  logic clk_core,
+  input  logic clk_cfg,
+  input  logic rst_core_n,
+  input  logic rst_cfg_n,
+  input  logic scan_mode,
+  output logic core_rst_n,
+  output logic cfg_rst_n,
+  input  logic req_offered,
+  input  logic quad_accepted,
+  input  logic quad_answered,
+  input  logic walk_start,
+  input  logic walk_busy,
+  output logic unit_busy,
+  output logic clk_front,
+  output logic clk_tagq,
+  output logic clk_data,
+  output logic clk_lane
+);
+
+  // Reset synchronizers
+  logic core_rst_sync_n;
+  logic cfg_rst_sync_n;
+
+  vtu_sync u_core_rst_sync (
+    .clk     (clk_core),
+    .clear_n (rst_core_n),
+    .d       (1'b1),
+    .q       (core_rst_sync_n)
+  );
+
+  vtu_sync u_cfg_rst_sync (
+    .clk     (clk_cfg),
+    .clear_n (rst_cfg_n),
+    .d       (1'b1),
+    .q       (cfg_rst_sync_n)
+  );
+
+  // In scan mode the reset pins drive the flops directly, so that the
+  // synchronizers do not hide them from the tester.
+  assign core_rst_n = scan_mode ? rst_core_n : core_rst_sync_n;
+  assign cfg_rst_n  = scan_mode ? rst_cfg_n : cfg_rst_sync_n;
+
+  // Quads in flight
+  logic [7:0] in_flight;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n)
+      in_flight <= '0;
+    else
+      in_flight <= in_flight + 8'(quad_accepted) - 8'(quad_answered);
+  end
+
+  assign unit_busy = in_flight != '0;
+
+  // Activity and hold time
+  logic       active;
+  logic [3:0] hold;
+  logic       clock_enable;
+
+  // req_offered comes straight from the input port. This is safe because
+  // the gate's latch only follows its enable while clk_core is low.
+  assign active = unit_busy | req_offered | walk_start | walk_busy | !core_rst_n;
+
+  always_ff @(posedge clk_core) begin
+    if (active)
+      hold <= 4'd8;
+    else if (hold != 4'd0)
+      hold <= hold - 4'd1;
+  end
+
+  assign clock_enable = active | (hold != 4'd0);
+
+  // Root clock gates
+  vtu_icg u_icg_front (
+    .clk         (clk_core),
+    .enable      (clock_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_front)
+  );
+
+  vtu_icg u_icg_tagq (
+    .clk         (clk_core),
+    .enable      (clock_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_tagq)
+  );
+
+  vtu_icg u_icg_data (
+    .clk         (clk_core),
+    .enable      (clock_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_data)
+  );
+
+  vtu_icg u_icg_lane (
+    .clk         (clk_core),
+    .enable      (clock_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_lane)
+  );
+
+endmodule

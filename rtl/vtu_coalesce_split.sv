@@ -1,0 +1,427 @@
+// Coalescer second stage: finds where the current pass must end, ranks its lines in address order and
+// numbers its sets. The active set holds the first occurrence of every line from the pass start on.
+// A pass stops before the first plane unit that brings a ninth line or a third line of one set; the
+// window then masks the later units for the cycle that sends the shortened pass. The rank of a
+// candidate is the number of sent lines below it, which is its slot.
+module vtu_coalesce_split (
+  input  logic [31:0]       active,
+  input  logic [31:0]       exists,
+  input  logic [3:0]        mask,
+  input  logic [3:0][1:0]   code_z,
+  input  logic [2:0]        pass_start,
+  input  logic [3:0]        pass_end,
+  input  logic [7:0]        window,
+  input  logic              limited,
+  input  logic [31:0]       dup_valid,
+  input  logic [31:0][2:0]  dup_unit,
+  input  logic [5:0]        level_eq,
+  input  logic [5:0]        level_lt,
+  input  logic [2:0][27:0]  axis_eq,
+  input  logic [2:0][27:0]  axis_lt,
+  input  logic [15:0]       row_swap,
+  input  logic [15:0][5:0]  set_even,
+  input  logic [15:0][5:0]  set_odd,
+  output logic              violation,
+  output logic [3:0]        cut_end,
+  output logic [7:0]        cut_window,
+  output logic [31:0]       next_active,
+  output logic              last,
+  output logic [31:0]       placed,
+  output logic [31:0][2:0]  rank,
+  output logic [31:0][2:0]  lookup,
+  output logic [3:0]        lookups,
+  output logic [7:0][7:0]   select_x,
+  output logic [7:0][7:0]   select_y,
+  output logic [7:0][7:0]   select_z,
+  output logic [3:0][1:0]   pass_code
+);
+
+  function automatic int pair8(input int i, input int j);
+    return i * 7 - (i * (i - 1)) / 2 + (j - i - 1);
+  endfunction
+
+  function automatic int pair4(input int i, input int j);
+    return i * 3 - (i * (i - 1)) / 2 + (j - i - 1);
+  endfunction
+
+  function automatic logic rel_eq(input logic [27:0] eq, input int i, input int j);
+    if (i == j) begin
+      return 1'b1;
+    end
+    if (i < j) begin
+      return eq[pair8(i, j)];
+    end
+    return eq[pair8(j, i)];
+  endfunction
+
+  // Value i below value j
+  function automatic logic rel_lt(input logic [27:0] eq, input logic [27:0] lt, input int i, input int j);
+    if (i == j) begin
+      return 1'b0;
+    end
+    if (i < j) begin
+      return lt[pair8(i, j)];
+    end
+    return ~lt[pair8(j, i)] & ~eq[pair8(j, i)];
+  endfunction
+
+  function automatic logic lvl_eq(input logic [5:0] eq, input int i, input int j);
+    if (i == j) begin
+      return 1'b1;
+    end
+    if (i < j) begin
+      return eq[pair4(i, j)];
+    end
+    return eq[pair4(j, i)];
+  endfunction
+
+  function automatic logic lvl_lt(input logic [5:0] eq, input logic [5:0] lt, input int i, input int j);
+    if (i == j) begin
+      return 1'b0;
+    end
+    if (i < j) begin
+      return lt[pair4(i, j)];
+    end
+    return ~lt[pair4(j, i)] & ~eq[pair4(j, i)];
+  endfunction
+
+  // Saturating thermometer counts: bit k set when the count exceeds k
+  function automatic logic [8:0] thermo_add(input logic [8:0] a, input logic [8:0] b);
+    logic [9:0] ta;
+    logic [9:0] tb;
+    logic [8:0] sum;
+    ta = {a, 1'b1};
+    tb = {b, 1'b1};
+    for (int k = 0; k < 9; k++) begin
+      sum[k] = 1'b0;
+      for (int i = 0; i <= k + 1; i++) begin
+        sum[k] = sum[k] | (ta[i] & tb[k + 1 - i]);
+      end
+    end
+    return sum;
+  endfunction
+
+  function automatic logic at_least_two(input logic [15:0] v);
+    logic [3:0] any;
+    logic [3:0] two;
+    for (int g = 0; g < 4; g++) begin
+      any[g] = |v[4*g +: 4];
+      two[g] = (v[4*g] & (v[4*g+1] | v[4*g+2] | v[4*g+3]))
+             | (v[4*g+1] & (v[4*g+2] | v[4*g+3]))
+             | (v[4*g+2] & v[4*g+3]);
+    end
+    return (|two)
+         | (any[0] & (any[1] | any[2] | any[3]))
+         | (any[1] & (any[2] | any[3]))
+         | (any[2] & any[3]);
+  endfunction
+
+  // Count of the set bits modulo 8, reduced with carry-save adders
+  function automatic logic [2:0] count_mod8(input logic [31:0] v);
+    logic [47:0] w1;
+    logic [47:0] w2;
+    logic [47:0] w4;
+    int n1;
+    int n2;
+    int n4;
+    w1 = {16'd0, v};
+    w2 = '0;
+    w4 = '0;
+    n1 = 32;
+    n2 = 0;
+    n4 = 0;
+    while (n1 > 1) begin
+      logic [47:0] t;
+      int m;
+      t = '0;
+      m = 0;
+      for (int i = 0; i + 2 < n1; i += 3) begin
+        t[m] = w1[i] ^ w1[i+1] ^ w1[i+2];
+        w2[n2] = (w1[i] & w1[i+1]) | (w1[i] & w1[i+2]) | (w1[i+1] & w1[i+2]);
+        m++;
+        n2++;
+      end
+      for (int i = (n1 / 3) * 3; i < n1; i++) begin
+        t[m] = w1[i];
+        m++;
+      end
+      if (m == n1) begin
+        t[0] = w1[0] ^ w1[1];
+        w2[n2] = w1[0] & w1[1];
+        n2++;
+        for (int i = 2; i < n1; i++) begin
+          t[i-1] = w1[i];
+        end
+        m = n1 - 1;
+      end
+      w1 = t;
+      n1 = m;
+    end
+    while (n2 > 1) begin
+      logic [47:0] t;
+      int m;
+      t = '0;
+      m = 0;
+      for (int i = 0; i + 2 < n2; i += 3) begin
+        t[m] = w2[i] ^ w2[i+1] ^ w2[i+2];
+        w4[n4] = (w2[i] & w2[i+1]) | (w2[i] & w2[i+2]) | (w2[i+1] & w2[i+2]);
+        m++;
+        n4++;
+      end
+      for (int i = (n2 / 3) * 3; i < n2; i++) begin
+        t[m] = w2[i];
+        m++;
+      end
+      if (m == n2) begin
+        t[0] = w2[0] ^ w2[1];
+        w4[n4] = w2[0] & w2[1];
+        n4++;
+        for (int i = 2; i < n2; i++) begin
+          t[i-1] = w2[i];
+        end
+        m = n2 - 1;
+      end
+      w2 = t;
+      n2 = m;
+    end
+    return {^w4, w2[0], w1[0]};
+  endfunction
+
+  // Lines sent by this pass
+  logic [7:0]  after_start;
+  logic [31:0] sent;
+
+  always_comb begin
+    for (int u = 0; u < 8; u++) begin
+      after_start[u] = (3'(u) >= pass_start);
+    end
+    for (int c = 0; c < 32; c++) begin
+      sent[c] = active[c] & window[c/4];
+    end
+  end
+
+  // Line count per unit and running totals
+  logic [7:0][8:0] unit_count;
+  logic [7:0][8:0] total;
+  logic [7:0]      too_many;
+
+  always_comb begin
+    for (int u = 0; u < 8; u++) begin
+      logic [3:0] b;
+      b = active[4*u +: 4];
+      unit_count[u] = '0;
+      unit_count[u][0] = |b;
+      unit_count[u][1] = (b[0] & (b[1] | b[2] | b[3])) | (b[1] & (b[2] | b[3])) | (b[2] & b[3]);
+      unit_count[u][2] = (b[0] & b[1] & (b[2] | b[3])) | (b[2] & b[3] & (b[0] | b[1]));
+      unit_count[u][3] = &b;
+    end
+
+    total[0] = unit_count[0];
+    total[1] = thermo_add(unit_count[0], unit_count[1]);
+    total[3] = thermo_add(total[1], thermo_add(unit_count[2], unit_count[3]));
+    total[2] = thermo_add(total[1], unit_count[2]);
+    total[5] = thermo_add(total[3], thermo_add(unit_count[4], unit_count[5]));
+    total[4] = thermo_add(total[3], unit_count[4]);
+    total[7] = thermo_add(total[3], thermo_add(thermo_add(unit_count[4], unit_count[5]),
+                                               thermo_add(unit_count[6], unit_count[7])));
+    total[6] = thermo_add(total[5], unit_count[6]);
+
+    for (int u = 0; u < 8; u++) begin
+      too_many[u] = total[u][8];
+    end
+  end
+
+  // Set classes by parity, rows in candidate order
+  logic [15:0]       sent_even;
+  logic [15:0]       sent_odd;
+  logic [15:0][15:0] match_even;
+  logic [15:0][15:0] match_odd;
+
+  always_comb begin
+    for (int r = 0; r < 16; r++) begin
+      sent_even[r] = row_swap[r] ? sent[2*r+1] : sent[2*r];
+      sent_odd[r]  = row_swap[r] ? sent[2*r] : sent[2*r+1];
+    end
+    match_even = '0;
+    match_odd = '0;
+    for (int r = 0; r < 16; r++) begin
+      for (int q = 0; q < r; q++) begin
+        match_even[r][q] = sent_even[q] & (set_even[q] == set_even[r]);
+        match_odd[r][q]  = sent_odd[q] & (set_odd[q] == set_odd[r]);
+      end
+    end
+  end
+
+  // Third line of one set
+  logic [7:0] set_full;
+
+  always_comb begin
+    logic [15:0] third_even;
+    logic [15:0] third_odd;
+    for (int r = 0; r < 16; r++) begin
+      third_even[r] = sent_even[r] & at_least_two(match_even[r]);
+      third_odd[r]  = sent_odd[r] & at_least_two(match_odd[r]);
+    end
+    for (int u = 0; u < 8; u++) begin
+      set_full[u] = third_even[2*u] | third_even[2*u+1] | third_odd[2*u] | third_odd[2*u+1];
+    end
+  end
+
+  // Lookup numbers: sets of one parity are numbered in the row order of their first line
+  logic [15:0][2:0] number_even;
+  logic [15:0][2:0] number_odd;
+
+  always_comb begin
+    logic [15:0] new_even;
+    logic [15:0] new_odd;
+    logic [3:0]  count_even;
+    logic [3:0]  count_odd;
+    for (int r = 0; r < 16; r++) begin
+      new_even[r] = sent_even[r] & ~|match_even[r];
+      new_odd[r]  = sent_odd[r] & ~|match_odd[r];
+    end
+
+    // A row counts the new sets that come before the first row of its own set
+    for (int r = 0; r < 16; r++) begin
+      logic seen_even;
+      logic seen_odd;
+      logic [15:0] before_even;
+      logic [15:0] before_odd;
+      seen_even = 1'b0;
+      seen_odd = 1'b0;
+      before_even = '0;
+      before_odd = '0;
+      for (int q = 0; q < r; q++) begin
+        seen_even = seen_even | match_even[r][q];
+        seen_odd = seen_odd | match_odd[r][q];
+        before_even[q] = new_even[q] & ~seen_even;
+        before_odd[q] = new_odd[q] & ~seen_odd;
+      end
+      number_even[r] = count_mod8({16'd0, before_even});
+      number_odd[r] = count_mod8({16'd0, before_odd});
+    end
+
+    count_even = '0;
+    count_odd = '0;
+    for (int r = 0; r < 16; r++) begin
+      count_even = count_even + {3'd0, new_even[r]};
+      count_odd = count_odd + {3'd0, new_odd[r]};
+    end
+    lookups = (count_even > count_odd) ? count_even : count_odd;
+
+    for (int r = 0; r < 16; r++) begin
+      lookup[2*r]   = row_swap[r] ? number_odd[r] : number_even[r];
+      lookup[2*r+1] = row_swap[r] ? number_even[r] : number_odd[r];
+    end
+  end
+
+  // Pass end
+  logic [7:0] unit_bad;
+  logic [2:0] bad_unit;
+
+  always_comb begin
+    unit_bad = too_many | set_full;
+    violation = |unit_bad;
+    bad_unit = 3'd7;
+    for (int u = 6; u >= 0; u--) begin
+      if (unit_bad[u]) begin
+        bad_unit = 3'(u);
+      end
+    end
+
+    // A unit that breaks the rules on its own is still sent, alone, so the quad always advances
+    if (bad_unit == pass_start) begin
+      cut_end = {1'b0, pass_start} + 4'd1;
+    end else begin
+      cut_end = {1'b0, bad_unit};
+    end
+
+    for (int u = 0; u < 8; u++) begin
+      cut_window[u] = (4'(u) < cut_end);
+    end
+  end
+
+  // First occurrences for a pass starting at the current end
+  always_comb begin
+    for (int c = 0; c < 32; c++) begin
+      next_active[c] = exists[c]
+                       & (4'(c / 4) >= pass_end)
+                       & ~(dup_valid[c] & ({1'b0, dup_unit[c]} >= pass_end));
+    end
+  end
+
+  // Pass summary
+  always_comb begin
+    logic [7:0] unit_used;
+    for (int u = 0; u < 8; u++) begin
+      unit_used[u] = |exists[4*u +: 4];
+    end
+    last = ~limited | ~|(unit_used & ~window);
+
+    for (int c = 0; c < 32; c++) begin
+      placed[c] = exists[c] & after_start[c/4] & window[c/4];
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      logic lower;
+      logic upper;
+      lower = after_start[2*p] & window[2*p];
+      upper = after_start[2*p+1] & window[2*p+1];
+      if (!mask[p]) begin
+        pass_code[p] = 2'd0;
+      end else if (!(code_z[p][1] ^ code_z[p][0])) begin
+        pass_code[p] = lower ? 2'd1 : 2'd0;
+      end else if (lower && upper) begin
+        pass_code[p] = 2'd1;
+      end else if (lower) begin
+        pass_code[p] = 2'd2;
+      end else if (upper) begin
+        pass_code[p] = 2'd3;
+      end else begin
+        pass_code[p] = 2'd0;
+      end
+    end
+  end
+
+  // Address order rank
+  always_comb begin
+    for (int c = 0; c < 32; c++) begin
+      logic [31:0] below;
+      int pc;
+      pc = c / 8;
+      below = '0;
+      for (int d = 0; d < 32; d++) begin
+        int pd;
+        pd = d / 8;
+        if (d != c) begin
+          below[d] = sent[d]
+                     & (lvl_lt(level_eq, level_lt, pd, pc)
+                        | (lvl_eq(level_eq, pd, pc)
+                           & (rel_lt(axis_eq[2], axis_lt[2], 2*pd + (d/4)%2, 2*pc + (c/4)%2)
+                              | (rel_eq(axis_eq[2], 2*pd + (d/4)%2, 2*pc + (c/4)%2)
+                                 & (rel_lt(axis_eq[1], axis_lt[1], 2*pd + (d/2)%2, 2*pc + (c/2)%2)
+                                    | (rel_eq(axis_eq[1], 2*pd + (d/2)%2, 2*pc + (c/2)%2)
+                                       & rel_lt(axis_eq[0], axis_lt[0], 2*pd + d%2, 2*pc + c%2)))))));
+        end
+      end
+      rank[c] = count_mod8(below);
+    end
+  end
+
+  // Slot selects, one-hot over the eight bricks of each axis
+  always_comb begin
+    select_x = '0;
+    select_y = '0;
+    select_z = '0;
+    for (int c = 0; c < 32; c++) begin
+      for (int j = 0; j < 8; j++) begin
+        logic hit;
+        hit = sent[c] & (rank[c] == 3'(j));
+        select_x[j][2*(c/8) + c%2]     = select_x[j][2*(c/8) + c%2] | hit;
+        select_y[j][2*(c/8) + (c/2)%2] = select_y[j][2*(c/8) + (c/2)%2] | hit;
+        select_z[j][2*(c/8) + (c/4)%2] = select_z[j][2*(c/8) + (c/4)%2] | hit;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,120 @@
+// Tap decoder for one pending-quad row: where each tap lies and which bank words the pass needs
+module vtu_tapdec (
+  input  logic [7:0]  pass_code,
+  input  logic [63:0] tap_map,
+  output logic [95:0] tap_slot,
+  output logic [63:0] tap_bank,
+  output logic [63:0] tap_texel,
+  output logic [31:0] tap_write,
+  output logic [31:0] need
+);
+
+  // Taps are numbered i = 8p + 4e + a + 2b, where e is the z parity of the
+  // plane (the staging entry), not the z tap number c.
+  logic [31:0] tap_need [32];
+
+  for (genvar p = 0; p < 4; p++) begin : g_pixel
+    logic [1:0] code;
+    logic [1:0] xlow;
+    logic [1:0] code_x;
+    logic [1:0] code_y;
+    logic [1:0] code_z;
+    logic [7:0] line_mask;
+    logic       two_x;
+    logic       two_y;
+    logic       two_z;
+    logic [1:0] x_second;
+    logic       y_first;
+    logic       z_first;
+    logic [2:0] below [8];
+
+    assign code = pass_code[2*p +: 2];
+    assign xlow = tap_map[16*p +: 2];
+    assign code_x = tap_map[16*p + 2 +: 2];
+    assign code_y = tap_map[16*p + 4 +: 2];
+    assign code_z = tap_map[16*p + 6 +: 2];
+    assign line_mask = tap_map[16*p + 8 +: 8];
+
+    // Bricks per axis
+    assign two_x = (code_x == 2'd1) || (code_x == 2'd2);
+    assign two_y = (code_y == 2'd1) || (code_y == 2'd2);
+    assign two_z = (code == 2'd1) && ((code_z == 2'd1) || (code_z == 2'd2));
+
+    // Low bits of the taps
+    assign x_second = (code_x == 2'd0) ? xlow + 2'd1 : 2'd0;
+    assign y_first = code_y != 2'd0;
+    assign z_first = code_z != 2'd0;
+
+    // Set bits of the line mask below each slot
+    always_comb begin
+      below[0] = 3'd0;
+      for (int j = 1; j < 8; j++) begin
+        below[j] = below[j-1] + {2'd0, line_mask[j-1]};
+      end
+    end
+
+    for (genvar e = 0; e < 2; e++) begin : g_plane
+      localparam bit E = e == 1;
+
+      logic c;
+      logic written;
+      logic iz;
+
+      assign c = E ^ z_first;
+      assign written = (code == 2'd1) || (code == 2'd2 && !c) || (code == 2'd3 && c);
+      assign iz = two_z && (c ^ (code_z == 2'd2));
+
+      for (genvar t = 0; t < 4; t++) begin : g_tap
+        localparam int I = 8*p + 4*e + t;
+        localparam bit A = (t % 2) == 1;
+        localparam bit B = t >= 2;
+
+        logic [1:0] x;
+        logic       y;
+        logic       ix;
+        logic       iy;
+        logic [2:0] rank;
+        logic [7:0] hit;
+        logic [2:0] slot;
+        logic [1:0] bank;
+
+        assign x = A ? x_second : xlow;
+        assign y = B ? !y_first : y_first;
+
+        // Line rank in (z, y, x) order
+        assign ix = two_x && (A ^ (code_x == 2'd2));
+        assign iy = two_y && (B ^ (code_y == 2'd2));
+        assign rank = {2'd0, ix} | ({2'd0, iy} << two_x) | ({2'd0, iz} << ({1'b0, two_x} + {1'b0, two_y}));
+
+        // Slot of the rank-th line
+        for (genvar j = 0; j < 8; j++) begin : g_slot
+          assign hit[j] = line_mask[j] && (below[j] == rank);
+        end
+
+        always_comb begin
+          slot = 3'd0;
+          for (int j = 0; j < 8; j++) begin
+            if (hit[j]) begin
+              slot = slot | 3'(j);
+            end
+          end
+        end
+
+        assign bank = {x[1], E};
+        assign tap_slot[3*I +: 3] = slot;
+        assign tap_bank[2*I +: 2] = bank;
+        assign tap_texel[2*I +: 2] = {y, x[0]};
+        assign tap_write[I] = written;
+        assign tap_need[I] = written ? ({24'd0, hit} << (8 * bank)) : 32'd0;
+      end
+    end
+  end
+
+  always_comb begin
+    need = 32'd0;
+    for (int i = 0; i < 32; i++) begin
+      need = need | tap_need[i];
+    end
+  end
+
+endmodule
