@@ -49,11 +49,12 @@ misses        469    Working set eight times the cache, seven L2 settings from
 split         280    60 quads of 9 to 32 lines or four lines of one set behind
                      a 200-cycle L2, enough to fill the 64-row queue, then
                      split and one-pass quads mixed at full rate
-directed      166    Lines 0, 64, 65, 128 and 129 missing in one pass, two
+directed      560    Lines 0, 64, 65, 128 and 129 missing in one pass, two
                      lines of one set in one pass, back-to-back quads on set 65,
                      repeat and clamp at sizes 4, 2 and 1, split pixels of
                      every shape, the worst one-pass hit quad and a one-line
-                     quad timed alone
+                     quad timed alone, pixel pairs that share a z brick in
+                     every pixel order, crowded quads near the repeat edge
 special       344    NaN, infinities, denormals of both signs, -0.0, huge and
                      tiny coordinates, levels past ``last_level``, size fields
                      of 0, 11 and above 11, masked and all-masked quads, all
@@ -62,10 +63,11 @@ regs          163    Read-back of every register, unmapped and byte-offset
                      addresses, exact counters from a cold cache, counter
                      wrap, descriptor rewrites at rest and in flight, CTRL
                      INVALIDATE under traffic with a changed memory seed
-resets        215    Core reset with quads in flight and fills owed, register
+resets        267    Core reset with quads in flight and fills owed, register
                      port reset with quads and a read outstanding, a request
-                     and register accesses right after each reset
-random        2000   Seeded mix of all of the above except resets
+                     and register accesses right after each reset, core reset
+                     while the tag unit is part way through a pass's lookups
+random        1600   Seeded mix of all of the above except resets
 ============  =====  ===========================================================
 
 The workload quads are the ones the throughput goal is measured on, so the
@@ -77,8 +79,32 @@ one-pass quad in ``directed`` uses a 16 x 16 x 2 texture based in set 0:
 its pixels take x taps 0 and 1, z taps 0 and 1, and y taps 1 and 2, 5 and
 6, 9 and 10, 13 and 14, which gives eight lines in eight even sets.
 
-The largest file (``random``) holds about 2,300 commands, so a bench memory
-of 4,096 words takes any of them.
+The pixel pairs in ``directed`` check the coalescer's slot order and set
+numbering. The two pixels of a pair share a z brick of a 16 x 16 x 8
+texture and differ in y, in x or by one z brick, and every ordered pair of
+pixel positions is used, so a later pixel often brings a line that lies
+below the lines of an earlier one. Before the pairs, that texture and a
+second one of the same shape fill every set: half of the first texture's
+bricks are read, then all of the second, then the rest of the first, so
+that each texture sits in different ways in different sets. Both are read
+again after the pairs. They start 64 lines off the 128-line grid, so each
+carries two tags, and a line looked up in the wrong set or filled into the
+wrong way returns the other texture's texels. The crowded quads that
+follow place four pixels of any shape within a few bricks, on that texture
+and on an 8 x 4 x 4 one whose edges make the second taps wrap.
+
+The last core resets in ``resets`` come right after bursts of 8 to 12
+quads that each need eight lines in eight even sets, so the tag unit is
+still issuing lookups for a pass when the reset arrives. A lookup that
+outlived the reset would show as a line request during the tag walk or as
+a nonzero counter in the reads that follow.
+
+The clock gates cannot be checked at the ports. A group clock that runs
+when it could have stopped changes no output, because every unit is
+settled by the time its gate closes.
+
+The largest file (``random``) holds about 1,900 commands, far below the
+bench's command memory of 131,072 words.
 
 Command files
 -------------

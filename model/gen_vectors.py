@@ -3,6 +3,7 @@
 
 import argparse
 import filecmp
+import itertools
 import random
 import struct
 import sys
@@ -38,7 +39,7 @@ WORD_DIGITS = 192
 FULL = 0xFFFFFFFF
 
 # Simulation time of the whole run list is dominated by the random test
-RANDOM_QUADS = 2000
+RANDOM_QUADS = 1600
 
 
 # Coordinates
@@ -541,6 +542,21 @@ def special_pixel(rng, level=None):
     return Pixel(*values, level)
 
 
+def brick_taps(texture):
+    """First taps that keep each pixel inside one brick, one for every brick of level 0."""
+    nx, ny, nz = level_sizes(texture, 0)
+    return [(x + 1, y, z) for z in range(0, 1 << nz, 2) for y in range(0, 1 << ny, 2)
+            for x in range(0, 1 << nx, 4)]
+
+
+def sweep(script, texture, desc, taps):
+    for first in range(0, len(taps), 4):
+        pixels = [tap_pixel(texture, 0, position, random_weights(script.rng))
+                  for position in taps[first:first + 4]]
+        script.quad(pixels, desc)
+    script.drain()
+
+
 # Tests
 
 def build_workload(script):
@@ -782,6 +798,83 @@ def build_directed(script):
     script.quad(pixels, 4, latency_check=True)
     script.drain()
     script.read_counters()
+
+    # Pixel pairs sharing a z brick, offset in y, in x or by one z brick, in every pixel order.
+    # Two textures fill every set, each texture in way 0 of some sets and way 1 of the others,
+    # and both are read again afterwards, so that a line written to the wrong set or way shows.
+    script.invalidate()
+    script.write(HIT_COUNT, 0)
+    script.write(MISS_COUNT, 0)
+    script.wait()
+    cube = make_descriptor(128 * 11 + 64, desc_format(4, 4, 3))
+    shadow = make_descriptor(128 * 40 + 64, desc_format(4, 4, 3))
+    script.program(6, cube)
+    script.program(5, shadow)
+    script.wait()
+    taps = brick_taps(cube)
+    early = set(rng.sample(range(len(taps)), len(taps) // 2))
+    sweep(script, cube, 6, [tap for i, tap in enumerate(taps) if i in early])
+    sweep(script, shadow, 5, taps)
+    sweep(script, cube, 6, [tap for i, tap in enumerate(taps) if i not in early])
+    pair_shapes = [(3, 0, 1), (3, 1, 0), (1, 1, 1)]
+    for upper, lower in itertools.permutations(range(4), 2):
+        for shape in pair_shapes:
+            for step in ("y", "x", "z"):
+                if step == "z" and not shape[2]:
+                    continue
+                high = [rng.randrange(3), rng.randrange(2, 7), rng.randrange(1, 3)]
+                low = list(high)
+                if step == "y":
+                    low[1] = rng.randrange(high[1] - 1)
+                elif step == "x":
+                    high[0], low[0] = 2, 0
+                else:
+                    low[1] = rng.randrange(high[1] - 1)
+                    low[2] = high[2] + rng.choice([-1, 1])
+                offsets = {upper: high, lower: low}
+                pixels = []
+                for p in range(4):
+                    brick = offsets.get(p, high)
+                    position = [size * at + inside
+                                for size, at, inside in zip((4, 2, 2), brick, shape)]
+                    pixels.append(tap_pixel(cube, 0, position, random_weights(rng)))
+                mask = (1 << upper) | (1 << lower)
+                lines = quad_lines(cube, Quad(pixels, 6, mask))[0]
+                assert len(lines) == 8 and fits_one_pass(lines)
+                script.quad(pixels, 6, mask)
+
+    # Four pixels in one z brick, rows in every order
+    for _ in range(20):
+        shape = rng.choice([(3, 0, 0), (1, 1, 0)])
+        rows = rng.sample(range(0, 8, 2) if shape[1] else range(8), 4)
+        z = 2 * rng.randrange(4)
+        pixels = [tap_pixel(cube, 0, (4 * rng.randrange(3) + shape[0], 2 * y + shape[1], z),
+                            random_weights(rng)) for y in rows]
+        lines = quad_lines(cube, Quad(pixels, 6))[0]
+        assert len(lines) == 8 and fits_one_pass(lines)
+        script.quad(pixels, 6)
+    script.drain()
+    sweep(script, shadow, 5, taps)
+    sweep(script, cube, 6, taps)
+    script.read_counters()
+
+    # Crowded quads: pixels of any shape within a few bricks of each other, some wrapping at the edge
+    small = make_descriptor(128 * 12 + 40, desc_format(3, 2, 2))
+    script.program(7, small)
+    script.wait()
+    script.l2_mode(2, 6)
+    for _ in range(150):
+        desc = rng.choice([6, 7])
+        texture = cube if desc == 6 else small
+        sizes = [1 << n for n in level_sizes(texture, 0)]
+        corner = [rng.randrange(size) for size in sizes]
+        pixels = []
+        for _ in range(4):
+            position = [(first + rng.randrange(span)) % size
+                        for first, span, size in zip(corner, (9, 5, 3), sizes)]
+            pixels.append(tap_pixel(texture, 0, position, random_weights(rng)))
+        script.quad(pixels, desc)
+    script.drain()
     script.end()
 
 
@@ -1036,6 +1129,20 @@ def build_resets(script):
     script.drain()
     script.read_counters()
     script.wait()
+
+    # Core reset while the tag unit is part way through the lookups of a pass
+    even_sets = make_descriptor(128 * 5, desc_format(4, 4, 1))
+    pixels = [tap_pixel(even_sets, 0, (0, y, 0), random_weights(rng)) for y in (1, 5, 9, 13)]
+    assert quad_lines(even_sets, Quad(pixels, 3))[0] == {640 + 4 * k for k in range(8)}
+    for burst, low_time in ((8, 2), (9, 2), (10, 3), (12, 2), (8, 4)):
+        script.program(3, even_sets)
+        script.wait()
+        script.quad(pixels, 3)
+        script.drain()
+        for _ in range(burst):
+            script.quad(pixels, 3)
+        script.core_reset(low_time)
+        script.read_counters()
     script.end()
 
 

@@ -1,7 +1,7 @@
 // The address unit turns one quad's coordinates into an address record in four
 // stages. Stage 1 reads the descriptor, clamps the level and decodes the FP32
-// fields, stage 2 scales each coordinate into fixed point with a barrel shift and
-// collects the level offset, stage 3 applies the half-texel bias, and stage 4
+// fields, stage 2 scales each coordinate into fixed point with a barrel shift,
+// stage 3 applies the half-texel bias and builds the level offset, and stage 4
 // picks taps, weights, codes and the level start. Records then wait in a
 // six-entry buffer that the coalescer drains, and every record leaving it returns
 // one quad credit.
@@ -30,55 +30,59 @@ module vtu_addr (
   endfunction
 
   // Stage 1 registers
-  logic              s1_valid;
-  logic [33:0]       s1_base_line;
-  logic [3:0]        s1_brick_log2 [3];
-  logic [2:0]        s1_clamp;
-  logic [16:0]       s1_quad;
-  logic [3:0]        s1_level [4];
-  logic [3:0]        s1_size [AXES];
-  logic              s1_sign [AXES];
-  logic signed [8:0] s1_exponent [AXES];
-  logic [23:0]       s1_mantissa [AXES];
+  logic                       s1_valid;
+  logic [33:0]                s1_base_line;
+  logic [2:0][3:0]            s1_brick_log2;
+  logic [2:0]                 s1_clamp;
+  logic [16:0]                s1_quad;
+  logic [3:0][3:0]            s1_level;
+  logic [AXES-1:0][3:0]       s1_size;
+  logic [AXES-1:0]            s1_sign;
+  logic [AXES-1:0][8:0]       s1_exponent;
+  logic [AXES-1:0][23:0]      s1_mantissa;
 
   // Stage 2 registers
-  logic              s2_valid;
-  logic [33:0]       s2_base_line;
-  logic [2:0]        s2_clamp;
-  logic [16:0]       s2_quad;
-  logic [3:0]        s2_level [4];
-  logic [4:0]        s2_level_exponent [15];
-  logic [3:0]        s2_single_line_levels [4];
-  logic [3:0]        s2_size [AXES];
-  logic              s2_sign [AXES];
-  logic [18:0]       s2_magnitude [AXES];
-  logic              s2_sticky [AXES];
-  logic              s2_big [AXES];
+  logic                       s2_valid;
+  logic [33:0]                s2_base_line;
+  logic [2:0]                 s2_clamp;
+  logic [16:0]                s2_quad;
+  logic [3:0][3:0]            s2_level;
+  logic [9:0][4:0]            s2_level_exponent;
+  logic [3:0][4:0]            s2_pixel_exponent;
+  logic [3:0]                 s2_multi_line_levels;
+  logic [AXES-1:0][3:0]       s2_size;
+  logic [AXES-1:0]            s2_sign;
+  logic [AXES-1:0][18:0]      s2_magnitude;
+  logic [AXES-1:0]            s2_sticky;
+  logic [AXES-1:0]            s2_big;
 
   // Stage 3 registers
-  logic              s3_valid;
-  logic [33:0]       s3_base_line;
-  logic [2:0]        s3_clamp;
-  logic [16:0]       s3_quad;
-  logic [3:0]        s3_level [4];
-  logic [30:0]       s3_offset [4];
-  logic [3:0]        s3_size [AXES];
-  logic [18:0]       s3_biased [AXES];
-  logic              s3_below [AXES];
-  logic              s3_above [AXES];
+  logic                       s3_valid;
+  logic [2:0]                 s3_clamp;
+  logic [16:0]                s3_quad;
+  logic [3:0][3:0]            s3_level;
+  logic [3:0][29:0]           s3_powers;
+  logic [3:0][33:0]           s3_line_base;
+  logic [AXES-1:0][3:0]       s3_size;
+  logic [AXES-1:0][18:0]      s3_biased;
+  logic [AXES-1:0]            s3_below;
+  logic [AXES-1:0]            s3_above;
 
   // Stage 1: descriptor, level clamp, FP32 decode
 
   assign desc_index = in_data[402:400];
 
-  logic [3:0] log2_size [3];
-  logic [3:0] brick_log2 [3];
-  logic [3:0] last_level;
+  logic [3:0]      last_level;
+  logic [2:0][3:0] log2_size;
+  logic [2:0][3:0] last_size;
+  logic [2:0][3:0] brick_log2;
 
   assign last_level = desc_format[15:12];
 
+  // Descriptor sizes
   for (genvar a = 0; a < 3; a++) begin : g_log2_size
     assign log2_size[a] = (desc_format[4*a +: 4] > 4'd11) ? 4'd11 : desc_format[4*a +: 4];
+    assign last_size[a] = (log2_size[a] > last_level) ? log2_size[a] - last_level : 4'd0;
     assign brick_log2[a] = 4'(excess(log2_size[a], (a == 0) ? 5'd2 : 5'd1));
   end
 
@@ -99,30 +103,34 @@ module vtu_addr (
 
   for (genvar p = 0; p < 4; p++) begin : g_decode
     logic [3:0] request_level;
-    logic [3:0] level;
+    logic       above_last;
 
     assign request_level = in_data[100*p + 96 +: 4];
-    assign level = (request_level > last_level) ? last_level : request_level;
+    assign above_last = request_level > last_level;
 
     always_ff @(posedge clk) begin
-      s1_level[p] <= level;
+      s1_level[p] <= above_last ? last_level : request_level;
     end
 
     for (genvar a = 0; a < 3; a++) begin : g_axis
+      logic [3:0]  requested_size;
       logic [31:0] coordinate;
       logic        not_a_number;
       logic [7:0]  exponent;
 
+      // Both level choices are sized in parallel to keep the descriptor path short
+      assign requested_size = (log2_size[a] > request_level) ? log2_size[a] - request_level : 4'd0;
+
       assign coordinate = in_data[100*p + 32*a +: 32];
       assign not_a_number = (coordinate[30:23] == 8'hFF) && (coordinate[22:0] != 23'd0);
 
-      // NaN is sent down the zero path by clearing its exponent
+      // NaN takes the zero path
       assign exponent = not_a_number ? 8'd0 : coordinate[30:23];
 
-      // Shift count is exponent + size - 119, so the bias is taken off here
-      // while the descriptor read is still in flight.
+      // The shift count is exponent + size - 119, and the constant is taken
+      // off here while the descriptor read is still in flight.
       always_ff @(posedge clk) begin
-        s1_size[3*p + a] <= (log2_size[a] > level) ? log2_size[a] - level : 4'd0;
+        s1_size[3*p + a] <= above_last ? last_size[a] : requested_size;
         s1_sign[3*p + a] <= coordinate[31] && (exponent != 8'd0);
         s1_exponent[3*p + a] <= {1'b0, exponent} - 9'd119;
         s1_mantissa[3*p + a] <= {1'b1, coordinate[22:0]};
@@ -149,15 +157,9 @@ module vtu_addr (
     s2_sign <= s1_sign;
   end
 
-  // Level exponents and the count of single-line levels below each pixel
+  // Brick counts are at most 2^10 along an axis, so from level 10 on every
+  // level is a single line and only ten level exponents are kept.
   logic [3:0] multi_line_levels;
-
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 15; j++) begin
-      s2_level_exponent[j] <= excess(s1_brick_log2[0], 5'(j)) + excess(s1_brick_log2[1], 5'(j))
-                            + excess(s1_brick_log2[2], 5'(j));
-    end
-  end
 
   always_comb begin
     multi_line_levels = s1_brick_log2[0];
@@ -168,12 +170,22 @@ module vtu_addr (
     end
   end
 
-  for (genvar p = 0; p < 4; p++) begin : g_single_line_levels
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 10; j++) begin
+      s2_level_exponent[j] <= excess(s1_brick_log2[0], 5'(j)) + excess(s1_brick_log2[1], 5'(j))
+                            + excess(s1_brick_log2[2], 5'(j));
+    end
+    s2_multi_line_levels <= multi_line_levels;
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_pixel_exponent
     always_ff @(posedge clk) begin
-      s2_single_line_levels[p] <= (s1_level[p] > multi_line_levels) ? s1_level[p] - multi_line_levels : 4'd0;
+      s2_pixel_exponent[p] <= excess(s1_size[3*p], 5'd2) + excess(s1_size[3*p + 1], 5'd1)
+                            + excess(s1_size[3*p + 2], 5'd1);
     end
   end
 
+  // Coordinate scaling
   for (genvar i = 0; i < AXES; i++) begin : g_scale
     logic signed [9:0] shift;
     logic              underflow;
@@ -181,7 +193,7 @@ module vtu_addr (
     logic [18:0]       whole_part;
     logic [22:0]       fraction_mask;
 
-    assign shift = s1_exponent[i] + signed'({6'd0, s1_size[i]});
+    assign shift = signed'(s1_exponent[i]) + signed'({6'd0, s1_size[i]});
     assign underflow = shift < 0;
     assign overflow = shift > 41;
 
@@ -208,37 +220,33 @@ module vtu_addr (
   end
 
   always_ff @(posedge clk) begin
-    s3_base_line <= s2_base_line;
     s3_clamp <= s2_clamp;
     s3_quad <= s2_quad;
     s3_level <= s2_level;
     s3_size <= s2_size;
   end
 
-  // Level exponents fall by at least one a level until they reach zero, so
-  // the nonzero ones are distinct powers of two and can be ORed.
-  logic [29:0] level_power [15];
+  // Level exponents fall by at least one a level until they reach zero. The
+  // nonzero ones are then distinct powers of two, and the levels below a pixel
+  // are exactly those whose exponent exceeds its own, so one OR over the quad
+  // and a mask per pixel give the multi-line part of the level offset.
+  logic [29:0] all_powers;
 
   always_comb begin
-    for (int j = 0; j < 15; j++) begin
-      level_power[j] = (s2_level_exponent[j] != 5'd0) ? (30'd1 << s2_level_exponent[j]) : 30'd0;
+    all_powers = 30'd0;
+    for (int j = 0; j < 10; j++) begin
+      all_powers = all_powers | (30'd1 << s2_level_exponent[j]);
     end
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_offset
-    logic [29:0] powers;
+    logic [3:0] single_line_levels;
 
-    always_comb begin
-      powers = 30'd0;
-      for (int j = 0; j < 15; j++) begin
-        if (4'(j) < s2_level[p]) begin
-          powers = powers | level_power[j];
-        end
-      end
-    end
+    assign single_line_levels = (s2_level[p] > s2_multi_line_levels) ? s2_level[p] - s2_multi_line_levels : 4'd0;
 
     always_ff @(posedge clk) begin
-      s3_offset[p] <= {1'b0, powers} + {27'd0, s2_single_line_levels[p]};
+      s3_powers[p] <= all_powers & (30'h3FFFFFFF << (s2_pixel_exponent[p] + 5'd1));
+      s3_line_base[p] <= s2_base_line + {30'd0, single_line_levels};
     end
   end
 
@@ -271,12 +279,12 @@ module vtu_addr (
   logic [444:0] record;
 
   for (genvar p = 0; p < 4; p++) begin : g_record
-    logic [10:0] first [3];
-    logic [7:0]  weight [3];
-    logic [1:0]  code [3];
-    logic [33:0] start;
-    logic [3:0]  log2_bricks_x;
-    logic [3:0]  log2_bricks_y;
+    logic [2:0][10:0] first;
+    logic [2:0][7:0]  weight;
+    logic [2:0][1:0]  code;
+    logic [33:0]      start;
+    logic [3:0]       log2_bricks_x;
+    logic [3:0]       log2_bricks_y;
 
     for (genvar a = 0; a < 3; a++) begin : g_axis
       localparam int I = 3*p + a;
@@ -295,16 +303,8 @@ module vtu_addr (
       assign clamp_low = s3_clamp[a] && s3_below[I];
       assign clamp_high = s3_clamp[a] && s3_above[I];
 
-      always_comb begin
-        if (clamp_low) begin
-          first[a] = 11'd0;
-        end else if (clamp_high) begin
-          first[a] = last_texel;
-        end else begin
-          first[a] = whole & last_texel;
-        end
-      end
-
+      // First tap and weight
+      assign first[a] = clamp_low ? 11'd0 : clamp_high ? last_texel : whole & last_texel;
       assign weight[a] = (s3_size[I] == 4'd0 || clamp_low || clamp_high) ? 8'd0 : s3_biased[I][7:0];
 
       // Bricks are 4 texels wide in x and 2 in y and z
@@ -317,21 +317,17 @@ module vtu_addr (
       end
 
       // A zero weight keeps both taps in one line, whatever its cause
-      always_comb begin
-        if (weight[a] == 8'd0) begin
-          code[a] = crosses ? 2'd3 : 2'd0;
-        end else if (wrapped) begin
-          code[a] = wrap_in_brick ? 2'd3 : 2'd2;
-        end else begin
-          code[a] = crosses ? 2'd1 : 2'd0;
-        end
-      end
+      assign code[a] = (weight[a] == 8'd0) ? (crosses ? 2'd3 : 2'd0)
+                     : wrapped ? (wrap_in_brick ? 2'd3 : 2'd2)
+                     : (crosses ? 2'd1 : 2'd0);
     end
 
-    assign start = s3_base_line + {3'd0, s3_offset[p]};
+    // Level start and brick counts
+    assign start = s3_line_base[p] + {4'd0, s3_powers[p]};
     assign log2_bricks_x = (s3_size[3*p] > 4'd2) ? s3_size[3*p] - 4'd2 : 4'd0;
     assign log2_bricks_y = (s3_size[3*p + 1] > 4'd1) ? s3_size[3*p + 1] - 4'd1 : 4'd0;
 
+    // Pixel fields
     assign record[107*p +: 107] = {
       weight[2], weight[1], weight[0],
       code[2], code[1], code[0],
@@ -345,13 +341,12 @@ module vtu_addr (
 
   assign record[444:428] = s3_quad;
 
-  // Output buffer
-  // Entry 0 is the head, so the coalescer sees a flop output. Credits keep a
-  // record from arriving while all six entries are held.
-  logic [444:0]     entry [DEPTH];
-  logic [DEPTH:0]   occupied;
-  logic             push;
-  logic             pop;
+  // Output buffer. Entry 0 is the head, so the coalescer sees a flop output.
+  // Credits keep a record from arriving while all six entries are held.
+  logic [444:0]   entry [DEPTH];
+  logic [DEPTH:0] occupied;
+  logic           push;
+  logic           pop;
 
   assign push = s3_valid;
   assign pop = occupied[0] && out_ready;

@@ -1,9 +1,9 @@
 // Register port, clk_cfg side of the four-phase handshake.
-// A request is registered here together with its address and data, and the
-// registered request crosses into clk_core. The core's acknowledge and ready
-// flag come back through synchronizers, and cfg_ack rises once both are seen.
-// The internal request drops as cfg_ack rises, and a new access waits until
-// the core's acknowledge has fallen again.
+// A request is registered here with its address and data, and the registered
+// request crosses into clk_core. cfg_ack rises once the core's acknowledge and
+// ready flag have both come back through their synchronizers, and the internal
+// request drops at the same edge. A new access waits until the acknowledge has
+// fallen again.
 
 module vtu_cfg_port (
   input  logic        clk_cfg,

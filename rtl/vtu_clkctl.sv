@@ -42,8 +42,8 @@ module vtu_clkctl (
     .q       (cfg_rst_sync_n)
   );
 
-  // In scan mode the reset pins drive the flops directly, so that the
-  // synchronizers do not hide them from the tester.
+  // In scan mode the reset pins drive the flops directly, so the tester
+  // controls reset without the synchronizer delay.
   assign core_rst_n = scan_mode ? rst_core_n : core_rst_sync_n;
   assign cfg_rst_n  = scan_mode ? rst_cfg_n : cfg_rst_sync_n;
 

@@ -1,8 +1,8 @@
-// Coalescer: turns each address record into one or more pass records of at most eight distinct lines.
+// The coalescer turns each address record into one or more pass records of at most eight distinct lines.
 // The first stage compares bricks and levels of the 32 candidate lines and registers the quad. The
-// second stage ranks the lines of the current pass and finds where the pass must end, one cycle a
-// pass while the whole rest of the quad fits, plus one cycle to cut the pass when it does not. The
-// third stage builds the slot lines, lookup numbers and the row from the quad register.
+// second stage ranks the lines of the current pass and checks that the rest of the quad fits, and when
+// it does not, it spends one cycle cutting the pass short. The third stage builds the slot lines and the
+// row from the pass register and the quad register, which holds the quad until its last pass has left.
 module vtu_coalesce (
   input  logic         clk,
   input  logic         rst_n,
@@ -56,10 +56,8 @@ module vtu_coalesce (
 
   // Quad register
   logic             quad_valid;
-  logic             quad_run;
   logic             quad_limited;
   logic [2:0]       quad_start;
-  logic [3:0]       quad_end;
   logic [7:0]       quad_window;
   logic [31:0]      quad_active;
   logic [31:0]      quad_exists;
@@ -83,14 +81,17 @@ module vtu_coalesce (
 
   // Current pass
   logic             split_violation;
-  logic [3:0]       split_cut_end;
   logic [7:0]       split_cut_window;
+  logic [2:0]       split_next_start;
   logic [31:0]      split_next_active;
   logic             split_last;
   logic [31:0]      split_placed;
   logic [31:0][2:0] split_rank;
-  logic [31:0][2:0] split_lookup;
-  logic [3:0]       split_lookups;
+  logic [15:0][2:0] split_before_even;
+  logic [15:0][2:0] split_before_odd;
+  logic [1:0]       split_last_new;
+  logic [15:0][3:0] split_first_even;
+  logic [15:0][3:0] split_first_odd;
   logic [7:0][7:0]  split_select_x;
   logic [7:0][7:0]  split_select_y;
   logic [7:0][7:0]  split_select_z;
@@ -109,7 +110,6 @@ module vtu_coalesce (
     .mask        (quad_mask),
     .code_z      (quad_code_z),
     .pass_start  (quad_start),
-    .pass_end    (quad_end),
     .window      (quad_window),
     .limited     (quad_limited),
     .dup_valid   (quad_dup_valid),
@@ -122,14 +122,17 @@ module vtu_coalesce (
     .set_even    (quad_set_even),
     .set_odd     (quad_set_odd),
     .violation   (split_violation),
-    .cut_end     (split_cut_end),
     .cut_window  (split_cut_window),
+    .next_start  (split_next_start),
     .next_active (split_next_active),
     .last        (split_last),
     .placed      (split_placed),
     .rank        (split_rank),
-    .lookup      (split_lookup),
-    .lookups     (split_lookups),
+    .before_even (split_before_even),
+    .before_odd  (split_before_odd),
+    .first_even  (split_first_even),
+    .first_odd   (split_first_odd),
+    .last_new    (split_last_new),
     .select_x    (split_select_x),
     .select_y    (split_select_y),
     .select_z    (split_select_z),
@@ -138,24 +141,21 @@ module vtu_coalesce (
 
   // Handshakes
   logic             pass_valid;
+  logic             pass_last;
   logic             out_free;
   logic             pass_move;
-  logic             pass_free;
   logic             ready_pass;
-  logic             emit;
   logic             shrink;
+  logic             advance;
   logic             release_quad;
   logic             take;
 
   assign out_free = ~out_valid | out_ready;
   assign pass_move = pass_valid & out_free;
-  assign pass_free = ~pass_valid | out_free;
-  assign ready_pass = quad_valid & quad_run & (quad_limited | ~split_violation);
-  assign emit = ready_pass & pass_free;
-  assign shrink = quad_valid & quad_run & ~quad_limited & split_violation;
-  assign release_quad = quad_valid & ~quad_run & pass_move;
-
-  // The third stage reads the quad register, so a quad stays until its last pass has left
+  assign ready_pass = quad_valid & (quad_limited | ~split_violation);
+  assign shrink = quad_valid & ~quad_limited & split_violation;
+  assign advance = pass_move & ~pass_last;
+  assign release_quad = pass_move & pass_last;
   assign in_ready = ~quad_valid | release_quad;
   assign take = in_valid & in_ready;
 
@@ -169,29 +169,25 @@ module vtu_coalesce (
     end
   end
 
-  // Pass walk
+  // Pass walk. The state moves on only when the pass register hands its pass to the output, and the
+  // cut of a pass comes last in the priority because it depends on the slowest logic of the stage.
   always_ff @(posedge clk) begin
     if (take) begin
-      quad_run <= 1'b1;
-      quad_limited <= 1'b0;
       quad_start <= 3'd0;
-      quad_end <= 4'd8;
-      quad_window <= 8'hff;
       quad_active <= match_first;
+    end else if (advance) begin
+      quad_start <= split_next_start;
+      quad_active <= split_next_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take || advance) begin
+      quad_limited <= 1'b0;
+      quad_window <= 8'hff;
     end else if (shrink) begin
       quad_limited <= 1'b1;
-      quad_end <= split_cut_end;
       quad_window <= split_cut_window;
-    end else if (emit) begin
-      if (split_last) begin
-        quad_run <= 1'b0;
-      end else begin
-        quad_limited <= 1'b0;
-        quad_start <= quad_end[2:0];
-        quad_end <= 4'd8;
-        quad_window <= 8'hff;
-        quad_active <= split_next_active;
-      end
     end
   end
 
@@ -221,37 +217,41 @@ module vtu_coalesce (
   end
 
   // Pass register
-  logic             pass_last;
   logic [31:0]      pass_placed;
   logic [31:0][2:0] pass_rank;
-  logic [31:0][2:0] pass_lookup;
-  logic [3:0]       pass_lookups;
+  logic [15:0][2:0] pass_before_even;
+  logic [15:0][2:0] pass_before_odd;
+  logic [1:0]       pass_last_new;
+  logic [15:0][3:0] pass_first_even;
+  logic [15:0][3:0] pass_first_odd;
   logic [7:0][7:0]  pass_select_x;
   logic [7:0][7:0]  pass_select_y;
   logic [7:0][7:0]  pass_select_z;
   logic [3:0][1:0]  pass_code;
 
-  // The pass fields load whenever the register is free, so only the valid bit waits for the pass end
+  // The pass register reloads every cycle, so it needs no hold. While its pass waits, the unchanged quad
+  // state recomputes the same pass, and the copy made in the cycle the pass leaves is marked invalid.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass_valid <= 1'b0;
-    end else if (pass_free) begin
-      pass_valid <= ready_pass;
+    end else begin
+      pass_valid <= ready_pass & ~pass_move;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pass_free) begin
-      pass_last <= split_last;
-      pass_placed <= split_placed;
-      pass_rank <= split_rank;
-      pass_lookup <= split_lookup;
-      pass_lookups <= split_lookups;
-      pass_select_x <= split_select_x;
-      pass_select_y <= split_select_y;
-      pass_select_z <= split_select_z;
-      pass_code <= split_pass_code;
-    end
+    pass_last <= split_last;
+    pass_placed <= split_placed;
+    pass_rank <= split_rank;
+    pass_before_even <= split_before_even;
+    pass_before_odd <= split_before_odd;
+    pass_last_new <= split_last_new;
+    pass_first_even <= split_first_even;
+    pass_first_odd <= split_first_odd;
+    pass_select_x <= split_select_x;
+    pass_select_y <= split_select_y;
+    pass_select_z <= split_select_z;
+    pass_code <= split_pass_code;
   end
 
   // Pass record
@@ -267,14 +267,18 @@ module vtu_coalesce (
     .select_z    (pass_select_z),
     .placed      (pass_placed),
     .rank        (pass_rank),
-    .lookup      (pass_lookup),
-    .lookups_in  (pass_lookups),
+    .before_even (pass_before_even),
+    .before_odd  (pass_before_odd),
+    .first_even  (pass_first_even),
+    .first_odd   (pass_first_odd),
+    .last_new    (pass_last_new),
     .pass_code   (pass_code),
     .last        (pass_last),
     .start       (quad_line_start),
     .offset_x    (quad_offset_x),
     .offset_y    (quad_offset_y),
     .offset_z    (quad_offset_z),
+    .row_swap    (quad_row_swap),
     .frac        (quad_frac),
     .tap_codes   (quad_tap_codes),
     .tag         (quad_tag),

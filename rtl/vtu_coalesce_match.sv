@@ -1,6 +1,6 @@
-// Coalescer first stage: candidate lines, their relations, first occurrences, sets and brick offsets.
-// A pixel offers up to eight candidate lines c = 8p + 4pz + 2py + px, and plane unit c >> 2.
-// Lines are compared through brick and level relations only, never through 34-bit addresses.
+// First coalescer stage. It works out the candidate lines of the quad, their brick and level relations,
+// first occurrences, sets and brick offsets. Pixel p offers up to eight candidates c = 8p + 4pz + 2py + px
+// in plane unit c >> 2, and lines are compared through their bricks, never through 34-bit addresses.
 module vtu_coalesce_match (
   input  logic [444:0]      record,
   output logic [31:0]       exists,
@@ -97,8 +97,8 @@ module vtu_coalesce_match (
     end
   end
 
-  // Only first bricks are compared; relations of second bricks follow from the codes.
-  // The next brick of code 1 is compared through the successor test next[p] == brick[q].
+  // Only first bricks are compared. Relations of second bricks follow from the codes, with the next
+  // brick of code 1 compared through the successor test next[p] == brick[q].
   always_comb begin
     for (int a = 0; a < 3; a++) begin
       for (int p = 0; p < 4; p++) begin
@@ -189,7 +189,8 @@ module vtu_coalesce_match (
     end
   end
 
-  // Brick offsets within the level, fields placed by ex and ex + ey
+  // Brick offsets within the level. The fields are ORed rather than added because the address unit
+  // keeps every brick inside its level, so they never overlap.
   logic [3:0][4:0] exy;
 
   always_comb begin
@@ -204,7 +205,8 @@ module vtu_coalesce_match (
     end
   end
 
-  // Sets, and each row's two lines sorted into even and odd set classes
+  // Sets by parity class. The two x bricks of a row are neighbours, or brick 0 and the last brick,
+  // so their lines always fall in sets of opposite parity.
   logic [31:0][6:0] set_of;
 
   always_comb begin

@@ -5,14 +5,18 @@ module vtu_coalesce_pass (
   input  logic [7:0][7:0]   select_z,
   input  logic [31:0]       placed,
   input  logic [31:0][2:0]  rank,
-  input  logic [31:0][2:0]  lookup,
-  input  logic [3:0]        lookups_in,
+  input  logic [15:0][2:0]  before_even,
+  input  logic [15:0][2:0]  before_odd,
+  input  logic [15:0][3:0]  first_even,
+  input  logic [15:0][3:0]  first_odd,
+  input  logic [1:0]        last_new,
   input  logic [3:0][1:0]   pass_code,
   input  logic              last,
   input  logic [3:0][33:0]  start,
   input  logic [7:0][8:0]   offset_x,
   input  logic [7:0][18:0]  offset_y,
   input  logic [7:0][28:0]  offset_z,
+  input  logic [15:0]       row_swap,
   input  logic [3:0][23:0]  frac,
   input  logic [3:0][7:0]   tap_codes,
   input  logic [12:0]       tag,
@@ -51,7 +55,31 @@ module vtu_coalesce_pass (
   end
 
   // Lookup numbers of the slot lines
+  logic [15:0][2:0] number_even;
+  logic [15:0][2:0] number_odd;
+  logic [31:0][2:0] lookup;
+
   always_comb begin
+    logic [3:0] count_even;
+    logic [3:0] count_odd;
+    for (int r = 0; r < 16; r++) begin
+      number_even[r] = before_even[first_even[r]];
+      number_odd[r] = before_odd[first_odd[r]];
+    end
+    // Sets per parity. Eight sets of one parity, which fill all eight slots, wrap the three-bit count
+    // of the rows before the last one to zero.
+    count_even = {1'b0, before_even[15]} + {3'd0, last_new[0]};
+    count_odd = {1'b0, before_odd[15]} + {3'd0, last_new[1]};
+    lookups = (count_even > count_odd) ? count_even : count_odd;
+    if (slot_valid[7] && lookups == 4'd0) begin
+      lookups = 4'd8;
+    end
+
+    for (int r = 0; r < 16; r++) begin
+      lookup[2*r]   = row_swap[r] ? number_odd[r] : number_even[r];
+      lookup[2*r+1] = row_swap[r] ? number_even[r] : number_odd[r];
+    end
+
     for (int j = 0; j < 8; j++) begin
       logic [2:0] number;
       number = '0;
@@ -64,7 +92,6 @@ module vtu_coalesce_pass (
       end
       slot_lookup[3*j +: 3] = number;
     end
-    lookups = lookups_in;
   end
 
   // Line masks

@@ -1,15 +1,13 @@
-// Coalescer second stage: finds where the current pass must end, ranks its lines in address order and
-// numbers its sets. The active set holds the first occurrence of every line from the pass start on.
-// A pass stops before the first plane unit that brings a ninth line or a third line of one set; the
-// window then masks the later units for the cycle that sends the shortened pass. The rank of a
-// candidate is the number of sent lines below it, which is its slot.
+// Second coalescer stage. It finds where the current pass must end, ranks the pass lines in address
+// order and finds the first row of every set. The active set holds the first occurrence of every line
+// from the pass start on. A pass stops before the first plane unit that brings a ninth line or a third
+// line of one set, and the window then masks the later units while the shortened pass is sent.
 module vtu_coalesce_split (
   input  logic [31:0]       active,
   input  logic [31:0]       exists,
   input  logic [3:0]        mask,
   input  logic [3:0][1:0]   code_z,
   input  logic [2:0]        pass_start,
-  input  logic [3:0]        pass_end,
   input  logic [7:0]        window,
   input  logic              limited,
   input  logic [31:0]       dup_valid,
@@ -22,14 +20,17 @@ module vtu_coalesce_split (
   input  logic [15:0][5:0]  set_even,
   input  logic [15:0][5:0]  set_odd,
   output logic              violation,
-  output logic [3:0]        cut_end,
   output logic [7:0]        cut_window,
+  output logic [2:0]        next_start,
   output logic [31:0]       next_active,
   output logic              last,
   output logic [31:0]       placed,
   output logic [31:0][2:0]  rank,
-  output logic [31:0][2:0]  lookup,
-  output logic [3:0]        lookups,
+  output logic [15:0][2:0]  before_even,
+  output logic [15:0][2:0]  before_odd,
+  output logic [15:0][3:0]  first_even,
+  output logic [15:0][3:0]  first_odd,
+  output logic [1:0]        last_new,
   output logic [7:0][7:0]   select_x,
   output logic [7:0][7:0]   select_y,
   output logic [7:0][7:0]   select_z,
@@ -85,7 +86,7 @@ module vtu_coalesce_split (
     return ~lt[pair4(j, i)] & ~eq[pair4(j, i)];
   endfunction
 
-  // Saturating thermometer counts: bit k set when the count exceeds k
+  // Saturating thermometer counts, bit k set when the count exceeds k
   function automatic logic [8:0] thermo_add(input logic [8:0] a, input logic [8:0] b);
     logic [9:0] ta;
     logic [9:0] tb;
@@ -202,6 +203,7 @@ module vtu_coalesce_split (
 
   // Line count per unit and running totals
   logic [7:0][8:0] unit_count;
+  logic [8:0]      pair_45;
   logic [7:0][8:0] total;
   logic [7:0]      too_many;
 
@@ -216,15 +218,15 @@ module vtu_coalesce_split (
       unit_count[u][3] = &b;
     end
 
+    pair_45 = thermo_add(unit_count[4], unit_count[5]);
     total[0] = unit_count[0];
     total[1] = thermo_add(unit_count[0], unit_count[1]);
-    total[3] = thermo_add(total[1], thermo_add(unit_count[2], unit_count[3]));
     total[2] = thermo_add(total[1], unit_count[2]);
-    total[5] = thermo_add(total[3], thermo_add(unit_count[4], unit_count[5]));
+    total[3] = thermo_add(total[1], thermo_add(unit_count[2], unit_count[3]));
     total[4] = thermo_add(total[3], unit_count[4]);
-    total[7] = thermo_add(total[3], thermo_add(thermo_add(unit_count[4], unit_count[5]),
-                                               thermo_add(unit_count[6], unit_count[7])));
-    total[6] = thermo_add(total[5], unit_count[6]);
+    total[5] = thermo_add(total[3], pair_45);
+    total[6] = thermo_add(total[3], thermo_add(pair_45, unit_count[6]));
+    total[7] = thermo_add(total[3], thermo_add(pair_45, thermo_add(unit_count[6], unit_count[7])));
 
     for (int u = 0; u < 8; u++) begin
       too_many[u] = total[u][8];
@@ -267,78 +269,56 @@ module vtu_coalesce_split (
     end
   end
 
-  // Lookup numbers: sets of one parity are numbered in the row order of their first line
-  logic [15:0][2:0] number_even;
-  logic [15:0][2:0] number_odd;
-
+  // Sets of one parity are numbered in the row order of their first line. The third stage looks up
+  // the count of new sets before the first row of each row's set.
   always_comb begin
     logic [15:0] new_even;
     logic [15:0] new_odd;
-    logic [3:0]  count_even;
-    logic [3:0]  count_odd;
     for (int r = 0; r < 16; r++) begin
       new_even[r] = sent_even[r] & ~|match_even[r];
       new_odd[r]  = sent_odd[r] & ~|match_odd[r];
     end
 
-    // A row counts the new sets that come before the first row of its own set
     for (int r = 0; r < 16; r++) begin
-      logic seen_even;
-      logic seen_odd;
-      logic [15:0] before_even;
-      logic [15:0] before_odd;
-      seen_even = 1'b0;
-      seen_odd = 1'b0;
-      before_even = '0;
-      before_odd = '0;
-      for (int q = 0; q < r; q++) begin
-        seen_even = seen_even | match_even[r][q];
-        seen_odd = seen_odd | match_odd[r][q];
-        before_even[q] = new_even[q] & ~seen_even;
-        before_odd[q] = new_odd[q] & ~seen_odd;
+      before_even[r] = count_mod8({16'd0, new_even & ((16'd1 << r) - 16'd1)});
+      before_odd[r] = count_mod8({16'd0, new_odd & ((16'd1 << r) - 16'd1)});
+    end
+    last_new = {new_odd[15], new_even[15]};
+
+    for (int r = 0; r < 16; r++) begin
+      first_even[r] = 4'(r);
+      first_odd[r] = 4'(r);
+      for (int q = r - 1; q >= 0; q--) begin
+        if (match_even[r][q]) begin
+          first_even[r] = 4'(q);
+        end
+        if (match_odd[r][q]) begin
+          first_odd[r] = 4'(q);
+        end
       end
-      number_even[r] = count_mod8({16'd0, before_even});
-      number_odd[r] = count_mod8({16'd0, before_odd});
-    end
-
-    count_even = '0;
-    count_odd = '0;
-    for (int r = 0; r < 16; r++) begin
-      count_even = count_even + {3'd0, new_even[r]};
-      count_odd = count_odd + {3'd0, new_odd[r]};
-    end
-    lookups = (count_even > count_odd) ? count_even : count_odd;
-
-    for (int r = 0; r < 16; r++) begin
-      lookup[2*r]   = row_swap[r] ? number_odd[r] : number_even[r];
-      lookup[2*r+1] = row_swap[r] ? number_even[r] : number_odd[r];
     end
   end
 
-  // Pass end
-  logic [7:0] unit_bad;
-  logic [2:0] bad_unit;
+  logic [3:0] pass_end;
 
+  // Pass end. Counts only grow along the units, so a unit is over the line limit exactly when its
+  // running total is. A unit that breaks the rules on its own is still sent alone, so the quad advances.
   always_comb begin
-    unit_bad = too_many | set_full;
-    violation = |unit_bad;
-    bad_unit = 3'd7;
-    for (int u = 6; u >= 0; u--) begin
-      if (unit_bad[u]) begin
-        bad_unit = 3'(u);
+    logic full_so_far;
+    violation = too_many[7] | |set_full;
+    full_so_far = 1'b0;
+    for (int u = 0; u < 8; u++) begin
+      full_so_far = full_so_far | set_full[u];
+      cut_window[u] = (3'(u) <= pass_start) | ~(too_many[u] | full_so_far);
+    end
+
+    pass_end = 4'd8;
+    for (int u = 7; u >= 0; u--) begin
+      if (!window[u]) begin
+        pass_end = 4'(u);
       end
     end
-
-    // A unit that breaks the rules on its own is still sent, alone, so the quad always advances
-    if (bad_unit == pass_start) begin
-      cut_end = {1'b0, pass_start} + 4'd1;
-    end else begin
-      cut_end = {1'b0, bad_unit};
-    end
-
-    for (int u = 0; u < 8; u++) begin
-      cut_window[u] = (4'(u) < cut_end);
-    end
+    next_start = pass_end[2:0];
   end
 
   // First occurrences for a pass starting at the current end
@@ -383,7 +363,7 @@ module vtu_coalesce_split (
     end
   end
 
-  // Address order rank
+  // Address order rank, which is the slot of the line
   always_comb begin
     for (int c = 0; c < 32; c++) begin
       logic [31:0] below;

@@ -37,7 +37,8 @@ module vtu_data (
   logic [31:0] read_done;
   logic [7:0]  filled;
 
-  // Pass start and staging half
+  // A pass after a last pass opens a new quad in the other staging half, and
+  // waits until the staging unit reports that half free.
   logic start_now;
   logic active;
   logic current_half;
@@ -63,7 +64,6 @@ module vtu_data (
   logic [7:0] read_addr [4];
   logic [2:0] pick_slot [4];
   logic [3:0] bank_read;
-  logic       any_candidate;
 
   for (genvar k = 0; k < 4; k++) begin : g_pick
     assign candidate[k] = head_need[8*k +: 8] & ~read_done[8*k +: 8] & slot_ready;
@@ -82,8 +82,6 @@ module vtu_data (
     end
   end
 
-  assign any_candidate = candidate[0] != 8'd0 || candidate[1] != 8'd0 || candidate[2] != 8'd0 || candidate[3] != 8'd0;
-
   // Fill target, lowest flagged slot not yet filled
   logic [7:0] fill_pick;
   logic [7:0] fill_addr;
@@ -100,9 +98,27 @@ module vtu_data (
     end
   end
 
-  // Reads go first, so a fill never shares a cycle with them and l2_fill_valid only reaches ce and we.
-  assign l2_fill_ready = active && head_complete && fill_wait != 8'd0 && !any_candidate;
-  assign fill_accept = l2_fill_ready && l2_fill_valid;
+  // Reads go first, so the fill port opens only in a cycle without reads. The
+  // flop predicts that cycle exactly (this cycle's candidates less its picks)
+  // to keep l2_fill_ready off the candidate logic, and stays shut for the
+  // cycle after a pop, a fill or the last lookup.
+  logic       fill_open;
+  logic [3:0] bank_single;
+
+  for (genvar k = 0; k < 4; k++) begin : g_single
+    assign bank_single[k] = (candidate[k] & (candidate[k] - 8'd1)) == 8'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_open <= 1'b0;
+    end else begin
+      fill_open <= active && head_complete && !head_pop && !fill_accept && fill_wait != 8'd0 && bank_single == 4'hf;
+    end
+  end
+
+  assign l2_fill_ready = fill_open;
+  assign fill_accept = fill_open && l2_fill_valid;
 
   // Pass end
   logic [31:0] read_now;

@@ -1,7 +1,8 @@
 // Filter lane. It takes one pixel a cycle into its input register and blends
 // the eight texels in x, then y, then z, one stage each, with the remaining
-// weights carried along. Each blend is A + (((B - A) * f + 128) >>> 8),
-// folded into one multiply-add per channel.
+// weights carried along. A blend gives A + (((B - A) * f + 128) >>> 8) bit for
+// bit, but is built from weight-selected rows so that no subtractor sits in
+// series with the multiplier.
 
 module vtu_lane (
   input  logic         clk,
@@ -13,18 +14,50 @@ module vtu_lane (
   output logic [31:0]  out_colour
 );
 
-  // A * 256 + 128 + (B - A) * f is A * (256 - f) + B * f + 128, which lies in
-  // 0..65535, so bits 15:8 of the sum are the rounded blend.
+  // Full adders across three rows, giving the sum row and the carry row
+  function automatic logic [31:0] compress(
+    input logic [15:0] a,
+    input logic [15:0] b,
+    input logic [15:0] c
+  );
+    logic [15:0] sum;
+    logic [15:0] carry;
+
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {sum, carry};
+  endfunction
+
+  // A * (256 - f) + B * f + 128 is the row A + 128 plus one row
+  // (f[j] ? B : A) << j for each weight bit, because 256 - f = 1 + (255 - f).
+  // The sum lies in 0..65535, so bits 15:8 are the rounded blend.
   function automatic logic [7:0] blend(
     input logic [7:0] first,
     input logic [7:0] second,
     input logic [7:0] weight
   );
-    logic signed [8:0]  delta;
-    logic signed [17:0] sum;
+    logic [15:0] rows [9];
+    logic [15:0] level1 [6];
+    logic [15:0] level2 [4];
+    logic [15:0] level3 [2];
+    logic [15:0] level4 [2];
+    logic [15:0] sum;
 
-    delta = signed'({1'b0, second}) - signed'({1'b0, first});
-    sum   = signed'({2'b00, first, 8'h80}) + delta * signed'({1'b0, weight});
+    // Weight rows
+    for (int j = 0; j < 8; j++)
+      rows[j] = {8'd0, weight[j] ? second : first} << j;
+    rows[8] = {8'd0, first} + 16'd128;
+
+    // Carry-save reduction, nine rows to two
+    {level1[0], level1[1]} = compress(rows[0], rows[1], rows[2]);
+    {level1[2], level1[3]} = compress(rows[3], rows[4], rows[5]);
+    {level1[4], level1[5]} = compress(rows[6], rows[7], rows[8]);
+    {level2[0], level2[1]} = compress(level1[0], level1[1], level1[2]);
+    {level2[2], level2[3]} = compress(level1[3], level1[4], level1[5]);
+    {level3[0], level3[1]} = compress(level2[0], level2[1], level2[2]);
+    {level4[0], level4[1]} = compress(level3[0], level3[1], level2[3]);
+
+    sum = level4[0] + level4[1];
     return sum[15:8];
   endfunction
 
@@ -57,7 +90,7 @@ module vtu_lane (
     frac   <= in_frac;
   end
 
-  // x blend: X[c][b] at index 2c + b
+  // x blend, X[c][b] at index 2c + b
   logic        x_valid;
   logic [31:0] x_colour [4];
   logic [7:0]  x_frac_y;
@@ -77,7 +110,7 @@ module vtu_lane (
     x_frac_z <= frac[23:16];
   end
 
-  // y blend: Y[c]
+  // y blend
   logic        y_valid;
   logic [31:0] y_colour [2];
   logic [7:0]  y_frac_z;

@@ -1,8 +1,9 @@
 // Pending-quad queue between the tag unit and the data unit.
 // A pass whose first lookup is done goes straight to the head when nothing
 // older is waiting, and its later lookup results are merged there. Otherwise
-// it waits in the tail register until complete, is written to the 64-row
-// macro, and is read back in order through a two-row prefetch buffer.
+// it waits in the tail register, which hands it to the head once everything
+// ahead has drained, or writes it to the 64-row macro when it is complete.
+// Stored rows come back in order through a two-row prefetch buffer.
 module vtu_queue (
   input  logic         clk,
   input  logic         clk_sram,
@@ -159,15 +160,18 @@ module vtu_queue (
   logic [5:0] macro_addr;
 
   assign tail_write = tail_valid && tail_complete && !stored[6];
+
+  // A tail row that moves to the head in the cycle it is written is not
+  // committed, so the write lands in a free row and is simply forgotten.
   assign tail_commit = tail_write && !take_tail;
   assign tail_leave = tail_write || take_tail;
   assign new_to_tail = q_new_valid && !take_new;
+
+  // Two rows at most in the buffer and in flight
   assign read_issue = stored != 7'd0 && !tail_write && !buffer_valid[1] && !(buffer_valid[0] && read_pending);
   assign macro_ce = tail_write || read_issue;
   assign macro_addr = tail_write ? write_ptr : read_ptr;
 
-  // A tail row that moves to the head in the cycle it is written is not
-  // committed, so the write lands in a free row and is simply forgotten.
   vtu_sram_queue u_sram (
     .clk   (clk_sram),
     .ce    (macro_ce),

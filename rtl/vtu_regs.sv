@@ -130,8 +130,8 @@ module vtu_regs (
     end
   end
 
-  // walk_start stays high until the tag unit answers with walk_busy, which
-  // also covers a tag clock that is still gated off when the drain ends.
+  // The tag unit samples walk_start on its gated clock, so walk_start is held
+  // until walk_busy answers rather than pulsed for one cycle.
   assign walk_start = state == START && !walk_busy;
 
   // Hit and miss counters

@@ -20,7 +20,7 @@ module vtu_rsp #(
 
   localparam int SLOTS = 4 / LANES;
 
-  // Colour slots: quad_start delayed by 4 + k marks slot k
+  // quad_start delayed by 4 + k marks colour slot k
   logic [SLOTS+2:0] start_delay;
   logic [SLOTS-1:0] slot;
 

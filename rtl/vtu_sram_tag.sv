@@ -1,4 +1,4 @@
-// One tag macro: 64 entries of {valid, tag}
+// One tag macro of 64 entries, each {valid, tag}
 module vtu_sram_tag (
   input  logic        clk,
   input  logic        ce,

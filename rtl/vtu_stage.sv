@@ -57,7 +57,8 @@ module vtu_stage #(
     end
   end
 
-  // Tap decode, in step with the bank words
+  // Tap decode. It loads at the end of the cycle after the pass start, which
+  // is the last cycle in which the previous pass can still be writing.
   logic [95:0] tap_slot;
   logic [63:0] tap_bank;
   logic [63:0] tap_texel;
@@ -198,7 +199,7 @@ module vtu_stage #(
                           !(read_active && read_half == 1'(h) && {1'b0, read_count} + 3'd2 < 3'(Slots));
   end
 
-  // Lane reads
+  // Lane reads, first z tap's entry in the low 128 bits
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [255:0] texels;
     logic [23:0]  frac;

@@ -83,7 +83,6 @@ module vtu_tag (
   logic [1:0]            low_present;
   logic [1:0]            high_present;
   logic [1:0][1:0][27:0] tag_rdata;
-  logic [1:0][1:0][27:0] tag_entry;
   logic [1:0][1:0]       low_match;
   logic [1:0][1:0]       high_match;
   logic [1:0]            low_hit;
@@ -104,8 +103,11 @@ module vtu_tag (
   logic [1:0][1:0]       write_valid;
   logic [1:0][1:0]       write_next_valid;
   logic [1:0][5:0]       write_addr;
+  logic [1:0][1:0]       write_high;
+  logic [1:0][1:0]       write_next_high;
+  logic [1:0][26:0]      write_low_tag;
+  logic [1:0][26:0]      write_high_tag;
   logic [1:0][1:0][26:0] write_tag;
-  logic [1:0][1:0][26:0] write_next_tag;
   logic [1:0]            write_pending;
 
   logic [MISS_DEPTH-1:0][7:0][33:0] miss_line;
@@ -115,8 +117,10 @@ module vtu_tag (
   logic [MISS_POINTER:0]            miss_count;
   logic                             miss_room;
   logic                             push_write;
+  logic                             push_pending;
   logic                             push;
-  logic [7:0]                       push_mask;
+  logic [MISS_POINTER-1:0]          line_index;
+  logic [MISS_POINTER+1:0]          miss_claimed;
   logic [7:0]                       head_mask;
   logic [7:0]                       head_pick;
   logic [7:0]                       head_rest;
@@ -130,8 +134,9 @@ module vtu_tag (
   assign write_pending[0] = write_valid[0][0] | write_valid[1][0];
   assign write_pending[1] = write_valid[0][1] | write_valid[1][1];
 
-  // The pass in the register keeps one buffer entry in reserve until its last compare, when its misses are known.
-  assign miss_room = pass_valid ? (miss_count < (MISS_POINTER + 1)'(MISS_DEPTH - 1)) : (miss_count < (MISS_POINTER + 1)'(MISS_DEPTH));
+  // The pass in the register keeps one buffer entry in reserve until its misses are known, a cycle after its last compare.
+  assign miss_claimed = (MISS_POINTER + 2)'(miss_count) + (MISS_POINTER + 2)'(push) + (MISS_POINTER + 2)'(pass_valid);
+  assign miss_room = miss_claimed < (MISS_POINTER + 2)'(MISS_DEPTH);
 
   // A pending tag write holds off a new pass for one cycle, so the first lookup never meets a busy macro.
   assign in_ready = ~walk_busy & ~walk_start & q_ready & ~pass_more & ~|write_pending & miss_room;
@@ -162,7 +167,7 @@ module vtu_tag (
   assign issue_addr = accept ? in_addr : pass_addr;
   assign source_line = accept ? in_slot_line : pass_line;
 
-  // Lanes: lower and higher slot of each parity
+  // Lower and higher slot of each parity
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       logic lower_any;
@@ -250,15 +255,17 @@ module vtu_tag (
 
   // Forwarding and tag compare
   // The pending write always carries the set of the previous compare, so its match is found at issue.
+  // Its tag is compared on its own, which leaves a single-bit choice after the macro compare.
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       for (int p = 0; p < 2; p++) begin
-        if (write_valid[w][p] && cmp_same_set[p])
-          tag_entry[w][p] = {1'b1, write_tag[w][p]};
-        else
-          tag_entry[w][p] = tag_rdata[w][p];
-        low_match[w][p] = tag_entry[w][p][27] & (tag_entry[w][p][26:0] == low_tag[p]);
-        high_match[w][p] = tag_entry[w][p][27] & (tag_entry[w][p][26:0] == high_tag[p]);
+        if (write_valid[w][p] && cmp_same_set[p]) begin
+          low_match[w][p] = write_tag[w][p] == low_tag[p];
+          high_match[w][p] = write_tag[w][p] == high_tag[p];
+        end else begin
+          low_match[w][p] = tag_rdata[w][p][27] & (tag_rdata[w][p][26:0] == low_tag[p]);
+          high_match[w][p] = tag_rdata[w][p][27] & (tag_rdata[w][p][26:0] == high_tag[p]);
+        end
       end
     end
   end
@@ -293,7 +300,7 @@ module vtu_tag (
 
       for (int w = 0; w < 2; w++) begin
         write_next_valid[w][p] = (low_miss[p] & (low_way[p] == 1'(w))) | (high_miss[p] & (high_way[p] == 1'(w)));
-        write_next_tag[w][p] = (low_miss[p] & (low_way[p] == 1'(w))) ? low_tag[p] : high_tag[p];
+        write_next_high[w][p] = high_miss[p] & (high_way[p] == 1'(w));
       end
     end
   end
@@ -329,11 +336,9 @@ module vtu_tag (
   end
 
   // Misses of the pass so far
-  assign push_mask = (cmp_first ? 8'd0 : pass_miss) | slot_miss;
-
   always_ff @(posedge clk) begin
     if (cmp_valid)
-      pass_miss <= push_mask;
+      pass_miss <= (cmp_first ? 8'd0 : pass_miss) | slot_miss;
   end
 
   // Tag writes
@@ -344,9 +349,19 @@ module vtu_tag (
       write_valid <= write_next_valid;
   end
 
+  // Both lane tags are kept and chosen after the register, so the late way choice drives one bit a way.
   always_ff @(posedge clk) begin
     write_addr <= cmp_addr;
-    write_tag <= write_next_tag;
+    write_high <= write_next_high;
+    write_low_tag <= low_tag;
+    write_high_tag <= high_tag;
+  end
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      for (int p = 0; p < 2; p++)
+        write_tag[w][p] = write_high[w][p] ? write_high_tag[p] : write_low_tag[p];
+    end
   end
 
   // LRU bits
@@ -384,9 +399,18 @@ module vtu_tag (
   end
 
   // Miss buffer
-  // Every last compare writes the tail entry, which the reservation keeps free; only a pass with misses advances the tail.
+  // Lines go into the next free entry at the last compare, while the miss mask follows a cycle later from pass_miss,
+  // so the late compare result reaches only pass_miss. An entry that gets no misses is simply not counted.
   assign push_write = cmp_valid & cmp_last;
-  assign push = push_write & (~cmp_first & |pass_miss | |low_miss | |high_miss);
+  assign push = push_pending & |pass_miss;
+  assign line_index = push ? miss_tail + 1'b1 : miss_tail;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      push_pending <= 1'b0;
+    else
+      push_pending <= push_write;
+  end
 
   assign head_mask = miss_mask[miss_head];
 
@@ -408,12 +432,12 @@ module vtu_tag (
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < MISS_DEPTH; e++) begin
-      if (push_write && miss_tail == MISS_POINTER'(e)) begin
+      if (push_write && line_index == MISS_POINTER'(e))
         miss_line[e] <= pass_line;
-        miss_mask[e] <= push_mask;
-      end else if (take && miss_head == MISS_POINTER'(e)) begin
+      if (push && miss_tail == MISS_POINTER'(e))
+        miss_mask[e] <= pass_miss;
+      else if (take && miss_head == MISS_POINTER'(e))
         miss_mask[e] <= head_rest;
-      end
     end
   end
 
@@ -472,15 +496,15 @@ module vtu_tag (
       logic [5:0]  sram_addr;
       logic [27:0] sram_wdata;
 
-      logic        hold_ce;
-      logic [5:0]  hold_addr;
+      logic        other_ce;
+      logic [5:0]  other_addr;
 
       // Acceptance comes last in the port muxes, which is safe because a pass is never taken during a walk or a write.
-      assign hold_ce = walk_busy | write_valid[w][p] | (issue_from_pass & pass_need[p]);
-      assign hold_addr = walk_busy ? walk_count : (write_valid[w][p] ? write_addr[p] : pass_addr[p]);
+      assign other_ce = walk_busy | write_valid[w][p] | (issue_from_pass & pass_need[p]);
+      assign other_addr = walk_busy ? walk_count : (write_valid[w][p] ? write_addr[p] : pass_addr[p]);
       assign sram_we = walk_busy | write_valid[w][p];
-      assign sram_ce = accept ? in_need[p] : hold_ce;
-      assign sram_addr = accept ? in_addr[p] : hold_addr;
+      assign sram_ce = accept ? in_need[p] : other_ce;
+      assign sram_addr = accept ? in_addr[p] : other_addr;
       assign sram_wdata = walk_busy ? 28'd0 : {1'b1, write_tag[w][p]};
 
       vtu_sram_tag u_sram (

@@ -1,4 +1,4 @@
-// Tap decoder for one pending-quad row: where each tap lies and which bank words the pass needs
+// Where each tap of a pending-quad row lies, and which bank words its pass needs
 module vtu_tapdec (
   input  logic [7:0]  pass_code,
   input  logic [63:0] tap_map,
@@ -26,7 +26,6 @@ module vtu_tapdec (
     logic [1:0] x_second;
     logic       y_first;
     logic       z_first;
-    logic [2:0] below [8];
 
     assign code = pass_code[2*p +: 2];
     assign xlow = tap_map[16*p +: 2];
@@ -45,11 +44,29 @@ module vtu_tapdec (
     assign y_first = code_y != 2'd0;
     assign z_first = code_z != 2'd0;
 
-    // Set bits of the line mask below each slot
-    always_comb begin
-      below[0] = 3'd0;
-      for (int j = 1; j < 8; j++) begin
-        below[j] = below[j-1] + {2'd0, line_mask[j-1]};
+    // Slot of each line rank, from a one-hot count of the lines below each slot
+    logic [7:0] below [8];
+    logic [7:0] nth [8];
+    logic [2:0] nth_slot [8];
+
+    assign below[0] = 8'd1;
+
+    for (genvar j = 1; j < 8; j++) begin : g_below
+      assign below[j] = line_mask[j-1] ? {below[j-1][6:0], 1'b0} : below[j-1];
+    end
+
+    for (genvar r = 0; r < 8; r++) begin : g_nth
+      for (genvar j = 0; j < 8; j++) begin : g_slot
+        assign nth[r][j] = line_mask[j] && below[j][r];
+      end
+
+      always_comb begin
+        nth_slot[r] = 3'd0;
+        for (int j = 0; j < 8; j++) begin
+          if (nth[r][j]) begin
+            nth_slot[r] = nth_slot[r] | 3'(j);
+          end
+        end
       end
     end
 
@@ -86,19 +103,8 @@ module vtu_tapdec (
         assign iy = two_y && (B ^ (code_y == 2'd2));
         assign rank = {2'd0, ix} | ({2'd0, iy} << two_x) | ({2'd0, iz} << ({1'b0, two_x} + {1'b0, two_y}));
 
-        // Slot of the rank-th line
-        for (genvar j = 0; j < 8; j++) begin : g_slot
-          assign hit[j] = line_mask[j] && (below[j] == rank);
-        end
-
-        always_comb begin
-          slot = 3'd0;
-          for (int j = 0; j < 8; j++) begin
-            if (hit[j]) begin
-              slot = slot | 3'(j);
-            end
-          end
-        end
+        assign hit = nth[rank];
+        assign slot = nth_slot[rank];
 
         assign bank = {x[1], E};
         assign tap_slot[3*I +: 3] = slot;
