@@ -49,12 +49,13 @@ misses        469    Working set eight times the cache, seven L2 settings from
 split         280    60 quads of 9 to 32 lines or four lines of one set behind
                      a 200-cycle L2, enough to fill the 64-row queue, then
                      split and one-pass quads mixed at full rate
-directed      560    Lines 0, 64, 65, 128 and 129 missing in one pass, two
+directed      632    Lines 0, 64, 65, 128 and 129 missing in one pass, two
                      lines of one set in one pass, back-to-back quads on set 65,
                      repeat and clamp at sizes 4, 2 and 1, split pixels of
                      every shape, the worst one-pass hit quad and a one-line
                      quad timed alone, pixel pairs that share a z brick in
-                     every pixel order, crowded quads near the repeat edge
+                     every pixel order, crowded quads near the repeat edge,
+                     three lines of one set from two pixels
 special       344    NaN, infinities, denormals of both signs, -0.0, huge and
                      tiny coordinates, levels past ``last_level``, size fields
                      of 0, 11 and above 11, masked and all-masked quads, all
@@ -92,6 +93,14 @@ carries two tags, and a line looked up in the wrong set or filled into the
 wrong way returns the other texture's texels. The crowded quads that
 follow place four pixels of any shape within a few bricks, on that texture
 and on an 8 x 4 x 4 one whose edges make the second taps wrap.
+
+The last part of ``directed`` gives two pixels three lines of one set, so
+the later pixel must go to a pass of its own. It uses every pair of pixel
+positions, both set parities, and sets filled along y, along z, or along z
+with a second y brick in another set. Right before each such quad, a quad
+reads the line whose tag is the OR of the tags of the two higher lines of
+that set. A pass that wrongly kept all three lines would compare those two
+as one slot, hit on that line and return its texels.
 
 The last core resets in ``resets`` come right after bursts of 8 to 12
 quads that each need eight lines in eight even sets, so the tag unit is

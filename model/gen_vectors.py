@@ -858,7 +858,7 @@ def build_directed(script):
     sweep(script, cube, 6, taps)
     script.read_counters()
 
-    # Crowded quads: pixels of any shape within a few bricks of each other, some wrapping at the edge
+    # Crowded quads: pixels of any shape within a few bricks, some wrapping at the edge
     small = make_descriptor(128 * 12 + 40, desc_format(3, 2, 2))
     script.program(7, small)
     script.wait()
@@ -874,6 +874,54 @@ def build_directed(script):
                         for first, span, size in zip(corner, (9, 5, 3), sizes)]
             pixels.append(tap_pixel(texture, 0, position, random_weights(rng)))
         script.quad(pixels, desc)
+    script.drain()
+
+    # Three lines of one set from two pixels, in every pixel order and both set parities. Before
+    # each quad we read the line whose tag is the OR of the two higher lines' tags, so a pass that
+    # kept all three lines and compared two of them as one would return that line's texels.
+    rows_pile = make_descriptor(128 * 8 * 37, desc_format(9, 3, 2))
+    planes_pile = make_descriptor(128 * 8 * 45, desc_format(6, 4, 3))
+    script.program(4, rows_pile)
+    script.program(5, planes_pile)
+    script.wait()
+    for first, second in itertools.combinations(range(4), 2):
+        for parity in (0, 1):
+            for kind in ("rows", "planes", "mixed"):
+                if kind == "rows":
+                    desc, texture = 4, rows_pile
+                    x = 4 * (2 * rng.randrange(64) + parity) + 1
+                    y = rng.randrange(3)
+                    other = rng.choice([b for b in range(4) if b not in (y, y + 1)])
+                    z = rng.randrange(2)
+                    taps = [(x, 2 * y + 1, 2 * z), (x, 2 * other, 2 * z)]
+                else:
+                    desc, texture = 5, planes_pile
+                    x = 4 * (2 * rng.randrange(8) + parity) + 1
+                    y = rng.randrange(1, 8)
+                    z = rng.randrange(3)
+                    other = rng.choice([c for c in range(4) if c not in (z, z + 1)])
+                    second_y = 2 * y if kind == "planes" else 2 * y - 1
+                    taps = [(x, 2 * y, 2 * z + 1), (x, second_y, 2 * other)]
+                pixels = [tap_pixel(texture, 0, taps[0], random_weights(rng)) for _ in range(4)]
+                pixels[second] = tap_pixel(texture, 0, taps[1], random_weights(rng))
+                mask = (1 << first) | (1 << second)
+
+                # Line that the two higher lines' OR-ed tag names
+                lines = quad_lines(texture, Quad(pixels, desc, mask))[0]
+                load = set_load(lines)
+                piled = sorted(line for line in lines if load[line & 0x7F] == 3)
+                assert len(piled) == 3
+                named = (((piled[1] >> 7) | (piled[2] >> 7)) << 7) | (piled[0] & 0x7F)
+                ex, ey, _ = texture.brick_shifts(0)
+                offset = named - texture.base_line
+                brick_x = offset & ((1 << ex) - 1)
+                brick_y = (offset >> ex) & ((1 << ey) - 1)
+                brick_z = offset >> (ex + ey)
+                reader = tap_pixel(texture, 0, (4 * brick_x + 1, 2 * brick_y, 2 * brick_z),
+                                   random_weights(rng))
+                assert quad_lines(texture, Quad([reader] * 4, desc))[0] == {named}
+                script.quad([reader] * 4, desc)
+                script.quad(pixels, desc, mask)
     script.drain()
     script.end()
 
