@@ -260,8 +260,8 @@ module vtu_tag (
     for (int w = 0; w < 2; w++) begin
       for (int p = 0; p < 2; p++) begin
         if (write_valid[w][p] && cmp_same_set[p]) begin
-          low_match[w][p] = write_tag[w][p] == low_tag[p];
-          high_match[w][p] = write_tag[w][p] == high_tag[p];
+          low_match[w][p] = write_high[w][p] ? (write_high_tag[p] == low_tag[p]) : (write_low_tag[p] == low_tag[p]);
+          high_match[w][p] = write_high[w][p] ? (write_high_tag[p] == high_tag[p]) : (write_low_tag[p] == high_tag[p]);
         end else begin
           low_match[w][p] = tag_rdata[w][p][27] & (tag_rdata[w][p][26:0] == low_tag[p]);
           high_match[w][p] = tag_rdata[w][p][27] & (tag_rdata[w][p][26:0] == high_tag[p]);
