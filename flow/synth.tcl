@@ -1,0 +1,45 @@
+# Yosys synthesis of vtu with clock gates
+
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# Kept hierarchy
+# slang names each elaborated module after its instance (vtu_stage$vtu.u_stage).
+foreach module $::env(SYNTH_KEEP_MODULES) {
+  setattr -mod -set keep_hierarchy 1 "$module\$*"
+}
+
+# Generic synthesis
+set kogge_stone $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -flatten -run :fine -extra-map $kogge_stone {*}$::env(SYNTH_ARGS)
+synth -top $::env(DESIGN_NAME) -run fine: -extra-map $kogge_stone {*}$::env(SYNTH_ARGS)
+chformal -remove
+delete {t:$print}
+
+# Register names
+# Tcl's own rename hides Yosys's, hence the yosys prefix.
+yosys rename -wire t:*DFF*
+opt -purge
+techmap -map $::env(LATCH_MAP_FILE)
+
+# Clock gates
+# Groups of fewer than four flops keep their enable mux, because below that
+# the gate costs more area and clock load than it saves.
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+
+# Cell mapping
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+abc {*}$abc_args
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# Reports and netlist
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v

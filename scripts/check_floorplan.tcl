@@ -1,0 +1,225 @@
+# Floorplan and scan targets of a placed vtu (make check)
+
+set failures 0
+proc judge {ok text} {
+  puts [format "%-5s %s" [expr {$ok ? "ok" : "FAIL"}] $text]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+proc microns {value} { ord::dbu_to_microns $value }
+proc box_area {box} { expr {[microns [$box dx]] * [microns [$box dy]]} }
+proc master_area {master} { expr {[microns [$master getWidth]] * [microns [$master getHeight]]} }
+
+# Netlist at synthesis
+# The core was sized from the scan netlist before any placement cell was added.
+set synthesis [odb::dbDatabase_create]
+odb::read_db $synthesis $::env(SCAN_DB)
+set synthesis_area 0.0
+foreach inst [[[$synthesis getChip] getBlock] getInsts] {
+  set master [$inst getMaster]
+  set synthesis_area [expr {$synthesis_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set synthesis_area [expr {$synthesis_area / pow([[$synthesis getTech] getDbUnitsPerMicron], 2)}]
+
+read_db $::env(PLACED_DB)
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_area [box_area $core]
+
+# Core size and shape
+set utilization [expr {$synthesis_area / $core_area}]
+judge [expr {abs($utilization - 0.54) <= 0.01}] [format "utilization at synthesis %.1f%% (target 54%%)" [expr {100 * $utilization}]]
+set aspect [expr {double([$core dx]) / [$core dy]}]
+judge [expr {abs($aspect - 1.3) <= 0.02}] [format "core %.1f x %.1f um, aspect %.3f (target 1.3)" [microns [$core dx]] [microns [$core dy]] $aspect]
+
+set macros {}
+set cells {}
+set unplaced {}
+set cell_area 0.0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    continue
+  }
+  lappend cells $inst
+  set cell_area [expr {$cell_area + [master_area $master]}]
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+  if {![$inst isPlaced]} {
+    lappend unplaced [$inst getName]
+  }
+}
+judge [expr {[llength $unplaced] == 0}] "every cell placed ([llength $unplaced] not: [lrange $unplaced 0 4])"
+set macro_area 0.0
+foreach inst $macros {
+  set macro_area [expr {$macro_area + [master_area [$inst getMaster]]}]
+}
+puts [format "info  placed utilization %.1f%% (%d cells, %.0f um2 of cells and %.0f um2 of macros)" \
+  [expr {100 * ($cell_area + $macro_area) / $core_area}] [llength $cells] $cell_area $macro_area]
+set share [expr {double($slvt) / [llength $cells]}]
+judge [expr {$share <= 0.35}] [format "SLVT share %.1f%% of cells (at most 35%%)" [expr {100 * $share}]]
+
+# Macro placement
+set banks {}
+set queue {}
+set tags {}
+foreach inst $macros {
+  switch [[$inst getMaster] getName] {
+    fakeram_256x128 { lappend banks $inst }
+    fakeram7_64x256 { lappend queue $inst }
+    fakeram7_64x28 { lappend tags $inst }
+  }
+}
+judge [expr {[llength $banks] == 4 && [llength $queue] == 1 && [llength $tags] == 4}] \
+  "macros: [llength $banks] data banks, [llength $queue] queue, [llength $tags] tag macros"
+set track [ord::microns_to_dbu 0.048]
+set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $banks]
+set orients {}
+foreach inst $banks {
+  lappend orients [$inst getOrient]
+  judge [expr {[$core yMax] - [[$inst getBBox] yMax] <= $track}] "bank [$inst getName] on the north edge"
+}
+judge [expr {$orients eq {MY R0 MY R0}}] "bank orientations $orients (MY R0 MY R0, pins facing the channels)"
+set row_middle [expr {([[[lindex $banks 0] getBBox] xMin] + [[[lindex $banks 3] getBBox] xMax]) / 2}]
+set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+judge [expr {abs($row_middle - $core_middle) <= $track}] [format "bank row centred (%.2f um off)" [microns [expr {$row_middle - $core_middle}]]]
+foreach inst [concat $queue $tags] {
+  set box [$inst getBBox]
+  judge [expr {[$inst getOrient] eq "MY" && [$box xMin] - [$core xMin] <= $track && [$core yMax] - [$box yMin] <= [$core dy] / 2}] \
+    "[$inst getName] [$inst getOrient] in the north-west corner, pins facing east"
+}
+
+# Keep-outs
+# No row may come within two microns of a macro. Legalized cells sit on rows,
+# so this holds for a globally placed database too.
+set halo [ord::microns_to_dbu 2.0]
+set intruders {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set left [expr {[$box xMin] - $halo}]
+  set bottom [expr {[$box yMin] - $halo}]
+  set right [expr {[$box xMax] + $halo}]
+  set top [expr {[$box yMax] + $halo}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < $right && [$row_box xMax] > $left && [$row_box yMin] < $top && [$row_box yMax] > $bottom} {
+      lappend intruders "[$row getName] by [$inst getName]"
+    }
+  }
+}
+judge [expr {[llength $intruders] == 0}] "keep-outs of 2 um around macros ([llength $intruders] rows inside: [lrange $intruders 0 4])"
+
+# Pin sides
+set wrong {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  switch -glob $name {
+    shd_* { set side west }
+    l2_* { set side north }
+    default { set side south }
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set at(west) [expr {[$pin_box xMin] == [$die xMin]}]
+  set at(north) [expr {[$pin_box yMax] == [$die yMax]}]
+  set at(south) [expr {[$pin_box yMin] == [$die yMin]}]
+  if {!$at($side)} {
+    lappend wrong "$name (not $side)"
+  }
+}
+judge [expr {[llength $wrong] == 0}] "pin sides: shd_* west, l2_* north, the rest south ([llength $wrong] wrong: [lrange $wrong 0 4])"
+
+# Routing layers
+set tech [[ord::get_db] getTech]
+set signal_layers {}
+foreach line [split [read [open $::env(FLOW_DIR)/timing.tcl]] "\n"] {
+  regexp {^set_routing_layers -signal (\S+)} $line -> signal_layers
+}
+judge [expr {[lindex [split $signal_layers -] end] eq "M7"}] "signal routing layers $signal_layers (M7 at the top)"
+set power_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend power_pins [[$box getTechLayer] getName]
+      }
+    }
+  }
+}
+judge [expr {[lsort -unique $power_pins] eq "M9"}] "block power pins on [lsort -unique $power_pins] (M9)"
+
+# Scan
+set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_mode [[$block findBTerm scan_mode] getNet]
+set plain {}
+set enables 0
+set gates 0
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master]} {
+    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+      incr enables
+    }
+  } elseif {[string match DFF* $master] && ![string match DFFASRHQN* $master]} {
+    lappend plain [$inst getName]
+  } elseif {[string match ICG* $master] && [[$inst findITerm SE] getNet] ne $scan_mode} {
+    incr gates
+  }
+}
+judge [expr {[llength $plain] == 0}] "every flop but the synchronizers is a scan flop ([llength $plain] others: [lrange $plain 0 4])"
+judge [expr {$enables == 0 && $gates == 0}] "scan enables on scan_en and clock gate test enables on scan_mode ($enables and $gates elsewhere)"
+set chains 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] > 0} {
+    incr chains
+  }
+}
+if {$chains == 0} {
+  puts "info  scan chains not stitched yet"
+} else {
+  judge [expr {$chains == 16}] "$chains of 16 scan chains stitched"
+}
+
+# Staging file
+# The file is the staging fence's group: the synthesized cells of u_stage and
+# the repair buffers that landed inside the fence. Buffers that the repairs
+# put on its nets outside the fence drive wires to or from it and are
+# reported apart.
+set left [$core xMax]
+set bottom [$core yMax]
+set right [$core xMin]
+set top [$core yMin]
+set stage_cells 0
+set stage_buffers 0
+foreach inst $cells {
+  if {![string match u_stage/* [$inst getName]]} {
+    continue
+  }
+  if {[$inst getGroup] eq "NULL"} {
+    incr stage_buffers
+    continue
+  }
+  set box [$inst getBBox]
+  set left [expr {min($left, [$box xMin])}]
+  set bottom [expr {min($bottom, [$box yMin])}]
+  set right [expr {max($right, [$box xMax])}]
+  set top [expr {max($top, [$box yMax])}]
+  incr stage_cells
+}
+set stage_box [expr {$stage_cells > 0 ? [microns [expr {$right - $left}]] * [microns [expr {$top - $bottom}]] : 0}]
+judge [expr {$stage_cells > 0 && $stage_box <= $core_area / 5}] \
+  [format "staging file box %.0f um2 for %d cells, %.1f%% of the core (at most 20%%)" $stage_box $stage_cells [expr {100 * $stage_box / $core_area}]]
+puts "info  $stage_buffers repair buffers on staging nets lie outside the fence"
+
+if {$failures > 0} {
+  error "$failures floorplan or scan targets missed"
+}
+puts "all floorplan and scan targets met"

@@ -1,0 +1,69 @@
+include = "signoff/vtu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/vtu/1_2_yosys.v"
+odb = "build/vtu/final.odb"
+gds = "build/vtu/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/vtu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/vtu_shift.sdc"]
+
+# SRAM macros
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/fakeram7_64x256.sv"]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through one synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives the flops' resets from the pins"
+
+# Register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.request"]
+reason = "the registered request of the register port, synchronized into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_ack", "u_regs.core_ready"]
+reason = "the core's acknowledge and ready flag, synchronized into clk_cfg"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.core_we", "u_cfg_port.core_addr", "u_cfg_port.core_wdata"]
+reason = "access fields held in clk_cfg while the request is up, read in clk_core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+reason = "read data held in clk_core until the request falls, loaded into cfg_rdata only after the synchronized acknowledge"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, their enables and the chains are added after synthesis; clock gate test enables move to scan_mode there too"
