@@ -3,8 +3,11 @@
 source $::env(FLOW_DIR)/timing.tcl
 estimate_parasitics -placement
 
-# Electrical repair
+# Electrical and setup repair
+# The setup repair sizes cells and swaps thresholds on the worst paths. What
+# it leaves is logic depth, which goes back to the RTL.
 repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
 
 # Staging fence
 # Buffers that the repairs put on staging nets join no group. Those that
