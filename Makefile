@@ -82,7 +82,7 @@ $(eval $(call stage,7,detail_place,$(BUILD)/6_global_place.odb))
 # Targets
 PLACED ?= $(BUILD)/7_detail_place.odb
 
-.PHONY: synth floorplan place early check ci-flow help
+.PHONY: synth floorplan place early check ci-flow test model help
 synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/5_grid.odb
 place: $(BUILD)/7_detail_place.odb
@@ -96,5 +96,15 @@ check: $(PLACED) $(BUILD)/2_scan.odb
 
 ci-flow: $(BUILD)/6_global_place.odb
 
+# Bench, mutants and reference model
+test:
+	signoff run signoff/vtu.toml --only lock,design,bench,mutants
+	python3 -m pytest -q model
+	python3 model/gen_vectors.py --check
+
+# Protocol models (Rumur), outside CI
+model:
+	MODEL_OUT=$(abspath $(BUILD))/model model/run_models.sh
+
 help:
-	@echo "make synth | floorplan | place | early | check | ci-flow   (BUILD=$(BUILD); PLACED=$(PLACED) for early and check)"
+	@echo "make test | model | synth | floorplan | place | early | check | ci-flow   (BUILD=$(BUILD); PLACED=$(PLACED) for early and check)"

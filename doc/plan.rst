@@ -377,6 +377,54 @@ the clock control stay on the free-running clock. The SRAM clock pins are
 not gated; their ``ce`` pins are low when idle. In scan mode the gates'
 test inputs hold them open.
 
+Sizes and floorplan
+-------------------
+
+Synthesis of the full RTL with two lanes gives 113,765 cells, about
+14,000 um2 of standard cells, and the scan swap brings them to
+15,301 um2. With 7,525 um2 of macros, a starting utilization of 54% asks
+for a core of 42,500 um2, which at 1.3 to 1 is 234.5 x 180.4 um (rounded
+to whole sites and rows). The die adds eight rows of margin on each side
+for the pins.
+
+=================  =====  ===============  ==============================================
+Macro              Count  Size (um)        Place
+=================  =====  ===============  ==============================================
+fakeram_256x128    4      16.72 x 84.0     north edge, centred, MY and R0 around two channels
+fakeram7_64x256    1      33.25 x 46.8     north-west corner, MY
+fakeram7_64x28     4      14.63 x 6.0      north-west corner below the queue, MY
+=================  =====  ===============  ==============================================
+
+The fakeram pins lie on the left edge of each macro. The banks stand as
+MY, channel, R0, MY, channel, R0, so each pair turns its pins into a
+shared channel, and the bank output registers sit at the channel mouths
+above the staging file. The queue and tag macros turn their pins east,
+towards the tag and coalescer logic, next to the L2 request pins. The
+shader pins take the west edge, the L2 pins the north edge, and the
+register port, clocks, resets and scan pins the south edge.
+
+The staging file (about 2,600 um2 of cells) is fenced at the core centre
+below the banks in a square of 61 um, which holds its cells at about 70%
+density. Its placed box in run 03 is 8.8% of the core, against the
+limit of a fifth. The lanes are left to the placer.
+
+The power grid has M1 and M2 rails, M5 and M6 straps, M7 straps only to
+stitch M6 to M8, and M8 and M9 straps, with the block's power pins on
+M9. Macro grids tie the macros' M4 supply pins to M5. Signals use M2 to
+M7.
+
+Lane count
+~~~~~~~~~~
+
+The plan sets ``LANES`` to the value whose block comes nearest 50,000
+placed cells. One lane gives 99,617 cells at synthesis and two give
+119,122 (run 02), so one lane is nearer, but both lie far above the
+estimate because the address unit's output buffer, the coalescer and the
+staging file are larger than planned. One lane halves the filter rate to
+one quad every four cycles, which misses the quad-interval goal of two
+cycles. ``LANES`` therefore stays at 2, and cutting the large units is
+open work.
+
 Protocol models
 ---------------
 
