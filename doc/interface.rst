@@ -194,8 +194,12 @@ Cache
 -----
 
 The cache holds 256 lines of 64 bytes in 128 sets of two ways. Line
-address bits 6:0 give the set and bits 33:7 the tag. Every line that a
-pass needs is looked up once; a hit adds 1 to HIT_COUNT and a miss adds
+address bits 6:0 give the set and bits 33:7 the tag. A pixel needs only
+the lines that hold taps of non-zero weight: along an axis whose weight
+is 0, both taps are taken from the first tap's line, so a clamped pixel
+at a brick edge, or one whose fraction happens to be exactly 0, needs no
+line of the neighbouring brick. Every line that a pass needs is looked
+up once; a hit adds 1 to HIT_COUNT and a miss adds
 1 to MISS_COUNT and sends one line request on the L2 port. A line is
 never requested twice by one pass. The block does not snoop memory:
 after software changes a texture in memory, it must write CTRL
