@@ -43,7 +43,7 @@ inputs_grid = flow/grid.tcl
 inputs_global_place = flow/global_place.tcl flow/timing.tcl flow/constraints/vtu_func.sdc
 inputs_stitch = flow/stitch.tcl flow/clock_root.tcl
 inputs_detail_place = flow/detail_place.tcl flow/timing.tcl flow/constraints/vtu_func.sdc
-inputs_cts = flow/config.mk flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_branches.tcl flow/constraints/vtu_func.sdc
+inputs_cts = flow/config.mk flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_branches.tcl flow/cts_sram.tcl flow/constraints/vtu_func.sdc
 inputs_route = flow/backend.mk flow/grt_pre.tcl flow/route_pre.tcl
 inputs_finish = flow/backend.mk flow/route_pre.tcl
 

@@ -36,6 +36,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# The router stops after 30 passes, violations or not, so that a floorplan
+# that does not route ends in hours and shows where it failed. Run 05 took
+# about 20 minutes a pass for the first five and 5 minutes each after.
+export DETAILED_ROUTE_END_ITERATION = 30
+
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/route_pre.tcl
 export SKIP_REPORT_METRICS = 1

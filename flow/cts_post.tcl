@@ -11,8 +11,9 @@ set_propagated_clock [all_clocks]
 # clock, so the shift mode gets its hold repair too.
 unset_case_analysis [get_ports {scan_mode scan_en}]
 
-# Gated branches in line
+# Gated branches in line, then the SRAMs a little before them
 source $::env(VTU_FLOW_DIR)/cts_branches.tcl
+source $::env(VTU_FLOW_DIR)/cts_sram.tcl
 
 # Setup and hold at both corners
 estimate_parasitics -placement

@@ -157,8 +157,11 @@ if {[llength $unplaced] > 0} {
 }
 
 # Staging region
-# The staging file's cells are fenced at 70% density below the bank channels,
-# leaving ten microns under the banks for the bank output registers.
+# The staging file's cells are fenced at 55% density below the bank channels,
+# leaving twenty microns under the banks for the bank output registers and the
+# wires between the banks' pins and the fence. Run 05 fenced them at 70% with
+# ten microns: after ten passes the router's remaining violations lay almost
+# all in that gap (runs/05_first_route.rst).
 set stage_area 0.0
 set stage_cells {}
 foreach inst [$block getInsts] {
@@ -168,12 +171,12 @@ foreach inst [$block getInsts] {
     lappend stage_cells $inst
   }
 }
-set region_area [expr {$stage_area / 0.70}]
+set region_area [expr {$stage_area / 0.55}]
 set core_area [expr {$core_width * ($core_top - $core_bottom)}]
 if {$region_area > $core_area / 5} {
   error [format "region: the staging file needs %.0f um2, more than a fifth of the core (%.0f um2)" $region_area [expr {$core_area / 5}]]
 }
-set region_top [expr {$bank_bottom - 10.0}]
+set region_top [expr {$bank_bottom - 20.0}]
 set region_height [expr {min(sqrt($region_area), $region_top - $core_bottom)}]
 set region_width [expr {$region_area / $region_height}]
 set region [odb::dbRegion_create $block staging]
