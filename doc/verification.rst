@@ -149,6 +149,15 @@ for ``shd_req_ready`` before the next REQ. The L2 model starts at a latency
 of 20 cycles with no stalls. The files issue L2_MODE again after every core
 reset, so it does not matter whether the bench keeps the setting.
 
+At each rising ``clk_core`` edge the bench sees the outputs left by the
+edge before. The root clock gates can be shut at power-up, and then the
+gated registers first reset at the second edge of the reset, so the
+control outputs are judged low and defined from the third sample of a
+reset on. The bench judged them from the second sample until the
+sign-off gate-level run of the clock-tree netlist from two random starts
+showed ``l2_req_valid`` and ``l2_fill_ready`` still at their power-up
+values there, as the interface allows.
+
 Marks 1 and 2 open and close the steady window of ``workload`` (the first
 quad accepted after mark 1 is the first one counted, and mark 2 takes
 effect after the last counted response). Marks 3 and 4 bound the idle
@@ -338,9 +347,9 @@ registers without a reset, and it carries nothing there. The data outputs
 (``shd_rsp_data``, ``l2_req_addr``, ``cfg_rdata``) stay X until traffic
 loads them, and the run only reports them.
 
-The gate-level runs use the kit's RVT cell models, copied at run time
-under the LVT and SLVT names, and give every flop a clock-to-output delay
-of 20 ps. Without it a zero-delay netlist behind a clock tree lets some
+The project's own gate-level runs (scan shift, four-state, idle power)
+use the kit's RVT cell models, copied at run time under the LVT and SLVT
+names, and give every flop a clock-to-output delay of 20 ps. Without it a zero-delay netlist behind a clock tree lets some
 flops take their new data a cycle early. The fakeram_256x128 model in
 ``tb/`` writes plainly, where the kit's ORs each write into the old word.
 

@@ -52,6 +52,11 @@ from = ["rst_core_n", "rst_cfg_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, so the tester drives the flops' resets from the pins"
 
+[[crossing]]
+scheme = "reset"
+from = ["u_clkctl.u_core_rst_sync.q"]
+reason = "the synchronized core reset clears the clk_cfg ready synchronizer at once; it is released while the core's ready flag, its data input, is still low, so the release cannot make it metastable"
+
 # Register port handshake
 [[crossing]]
 scheme = "synchroniser"
@@ -74,6 +79,11 @@ from = ["u_regs.core_rdata"]
 reason = "read data held in clk_core until the request falls, loaded into cfg_rdata only after the synchronized acknowledge"
 
 # Scan
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "cfg_addr is a byte address of 32-bit registers; bits 1 and 0 are ignored, as the interface page says"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

@@ -228,18 +228,20 @@ module vtu_tb;
     cycle = cycle + 1;
 
     // Reset phase
+    // The outputs seen here are those left by the previous edge. From power-up the root gates may open only at
+    // the first edge of the reset, so the gated registers reset at the second and show it from the third.
     if (!rst_core_n) begin
       core_reset_edges = core_reset_edges + 1;
       since_release = 0;
       reset_seen = 1'b1;
-      if (core_reset_edges >= 2)
+      if (core_reset_edges >= 3)
         outputs_defined = 1'b1;
     end else begin
       core_reset_edges = 0;
       if (reset_seen && since_release < 1000000)
         since_release = since_release + 1;
     end
-    quiet = (!rst_core_n && core_reset_edges >= 2) || (rst_core_n && reset_seen && since_release <= WALK_CYCLES);
+    quiet = (!rst_core_n && core_reset_edges >= 3) || (rst_core_n && reset_seen && since_release <= WALK_CYCLES);
 
     // An acknowledge already high when the core reset starts may stay high until its request falls, because that
     // access completes normally. Only a fresh rise is an error.
