@@ -39,10 +39,17 @@ set cells {}
 set unplaced {}
 set cell_area 0.0
 set slvt 0
+set fillers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     lappend macros $inst
+    continue
+  }
+
+  # Filler cells of the routed block count neither as cells nor as area
+  if {[$master getType] eq "CORE_SPACER"} {
+    incr fillers
     continue
   }
   lappend cells $inst
@@ -59,8 +66,8 @@ set macro_area 0.0
 foreach inst $macros {
   set macro_area [expr {$macro_area + [master_area [$inst getMaster]]}]
 }
-puts [format "info  placed utilization %.1f%% (%d cells, %.0f um2 of cells and %.0f um2 of macros)" \
-  [expr {100 * ($cell_area + $macro_area) / $core_area}] [llength $cells] $cell_area $macro_area]
+puts [format "info  placed utilization %.1f%% (%d cells, %.0f um2 of cells and %.0f um2 of macros; %d filler cells aside)" \
+  [expr {100 * ($cell_area + $macro_area) / $core_area}] [llength $cells] $cell_area $macro_area $fillers]
 set share [expr {double($slvt) / [llength $cells]}]
 judge [expr {$share <= 0.35}] [format "SLVT share %.1f%% of cells (at most 35%%)" [expr {100 * $share}]]
 

@@ -58,3 +58,18 @@ set_input_delay {*}$cfg_clock -max 2000 $cfg_inputs
 set_input_delay {*}$cfg_clock -min 0 $cfg_inputs
 set_output_delay {*}$cfg_clock -max 2000 $cfg_outputs
 set_output_delay {*}$cfg_clock -min 0 $cfg_outputs
+
+# Register-port crossings
+# With scan_en high every scan flop takes SI, so the held access fields that
+# clk_cfg passes to the clk_core registers' D pins carry nothing in shift, and
+# the request synchronizer is on no chain. Their hold is not checked. The
+# chains' own passage between the clocks, through the lockup latches and
+# into SI pins, keeps its hold check.
+set core_data_pins [get_pins -of_objects [all_registers -clock clk_core -edge_triggered] -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks clk_cfg] -to $core_data_pins
+
+# Core reset synchronizer
+# scan_mode selects rst_core_n itself as the core reset, and the
+# synchronizer's output is not used, so its release is not checked for
+# removal in shift.
+set_false_path -hold -from [get_ports rst_core_n] -to [get_pins {u_clkctl.u_core_rst_sync.*/RESETN}]
