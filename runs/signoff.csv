@@ -11,7 +11,7 @@ vtu,core_area_um2,45255.9
 vtu,die_area_um2,47128.5
 vtu,excepted_endpoints,1142
 vtu,exceptions,8
-vtu,hold_slack_ns,-0.33492
+vtu,hold_slack_ns,-0.021388
 vtu,max_delays_ns,0.909
 vtu,period_ns,0.909
 vtu,power_mw,89.7263
