@@ -152,9 +152,13 @@ clocks were one, and the core reset synchronizer, which scan mode
 bypasses. With scan_en high every scan flop takes SI, so those paths
 carry nothing in shift. The shift SDC now drops their hold checks, and
 keeps those of the chains' crossing through the lockup latches into SI
-pins. The timing checks, run again on the same database with that SDC,
-left in shift only the hold miss at the banks that the functional mode
-also shows.
+pins. The slack check, run again on the same database with that SDC
+(``--only slack --record``), left in shift only the hold miss at the banks
+that the functional mode also shows. The early run on the stitched
+database passes the sdc, constrained and exceptions checks with it. The
+figures ``exceptions`` and ``excepted_endpoints`` in ``runs/signoff.csv``
+still count the first shift SDC (8 exceptions), so the next whole run is
+to be recorded again.
 
 Setup misses are spread over 581 endpoints. The worst 171 start at
 ``shd_req_valid``, which fans out to the 420 enables of the shader input
