@@ -141,7 +141,7 @@ slack           fail    setup -103.4 ps at SS (581 endpoints), hold -21.4 ps at 
 electrical      fail    slew over 320 ps on 203 pins at SS
 clocks          fail    port skew passes (35.5 ps at SS over 682 ``clk_core`` port
                         registers), one clock pin at 67.8 ps of slew at TT
-sdc             pass    and constrained and exceptions, with the first shift SDC
+sdc             pass    and constrained and exceptions, with either shift SDC
 ==============  ======  ==========================================================
 
 The first whole run also failed hold and removal in the shift mode, by
@@ -154,8 +154,8 @@ carry nothing in shift. The shift SDC now drops their hold checks, and
 keeps those of the chains' crossing through the lockup latches into SI
 pins. The slack check, run again on the same database with that SDC
 (``--only slack --record``), left in shift only the hold miss at the banks
-that the functional mode also shows. The early run on the stitched
-database passes the sdc, constrained and exceptions checks with it. The
+that the functional mode also shows. The sdc, constrained and
+exceptions checks, run again on the routed database with it, pass. The
 figures ``exceptions`` and ``excepted_endpoints`` in ``runs/signoff.csv``
 still count the first shift SDC (8 exceptions), so the next whole run is
 to be recorded again.
