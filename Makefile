@@ -87,8 +87,9 @@ $(eval $(call stage,8,detail_place,$(BUILD)/7_stitch.odb))
 # Clock tree, routing and GDS
 # ORFS's own steps take over from the detailed placement, which enters them
 # as 3_place. Each is called by its do- target, so that ORFS does not rebuild
-# the stages before it.
-BACKEND_CORES ?= 12
+# the stages before it. Run 06's detailed routing peaked at 46 GB of the
+# machine's 48 on 12 threads, so the back end runs on 10.
+BACKEND_CORES ?= 10
 ORFS_BACKEND = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/backend.mk NUM_CORES=$(BACKEND_CORES)
 
 # Own stages share the numbers 4 to 6 with ORFS's, so old results are
@@ -158,7 +159,7 @@ $(ECO)/6_final.gds: $(ECO)/6_1_fill.odb
 PLACED ?= $(BUILD)/8_detail_place.odb
 
 .PHONY: synth floorplan place cts grt route gds eco early check mode-timing ci-flow signoff scan-sim four-state idle-power power image test model help \
-	views check-views check-views-lef check-views-liberty check-views-timing
+	views check-views check-views-lef check-views-liberty check-views-timing clock-latency
 synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/5_grid.odb
 place: $(BUILD)/8_detail_place.odb
@@ -289,6 +290,16 @@ check-views-timing: $(VIEWS)/vtu_SS.lib $(VIEWS)/vtu_FF.lib
 	  fi; \
 	done; \
 	exit $$status
+
+# Clock insertion delay for the integration notes
+clock-latency: $(FINAL)
+	@mkdir -p $(VIEW_WORK)
+	for corner in SS TT FF; do \
+	  if [ $(SPEF_DIR)/$$corner.spef -ot $(FINAL) ]; then echo "$(SPEF_DIR)/$$corner.spef is older than $(FINAL)"; exit 1; fi; \
+	  $(VIEW_ENV) CORNER=$$corner SPEF=$(SPEF_DIR)/$$corner.spef SDC_FILE=flow/constraints/vtu_func.sdc \
+	  $(OPENROAD) -exit -no_init -threads $(VIEW_THREADS) scripts/clock_latency.tcl 2>&1 | tee $(VIEW_WORK)/clock_latency_$$corner.log \
+	  | grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components'; \
+	done
 
 # Project scripts on the final netlist and database
 scan-sim: $(FINAL_DB)
