@@ -125,28 +125,41 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 # Slew, setup and hold are repaired on the routed database against sign-off's
 # own parasitics, so sign-off first extracts the routed block as final.odb.
 # The ECO reads 6_final.odb, which it never overwrites, so a second run starts
-# from the routed block again. Its result passes through ORFS's final report
-# and GDS merge as 6_1_fill in a folder of its own, and then becomes the
-# final.odb, final.gds and final.v that sign-off reads. Sign-off does not
-# call it, because its detailed routing costs as much as the flow's own. A
-# new route puts the routed block back into final.*.
+# from the routed block again. The first session repairs the functional mode
+# at SS and FF together, the next two repair hold at FF alone in each mode,
+# as sign-off times it, and the last routes the changed nets. The result
+# passes through ORFS's final report and GDS merge as 6_1_fill in a folder of
+# its own, and then becomes the final.odb, final.gds and final.v that
+# sign-off reads. A new route puts the routed block back into final.*.
 ECO = $(BUILD)/eco
 ECO_PATH = $(abspath $(ECO))
 ECO_EXTRACT ?= build/signoff/eco-extract
-inputs_eco = flow/eco.tcl flow/constraints/vtu_func.sdc
+ECO_SPEF = $(abspath $(ECO_EXTRACT))/parasitics
+inputs_eco = flow/eco.tcl flow/eco_common.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/constraints/vtu_func.sdc flow/constraints/vtu_shift.sdc
+ECO_STAGE = $(STAGE_ENV) SPEF_DIR=$(ECO_SPEF) /usr/bin/time -f '$(1) %e s %M KB' -a -o $(BUILD)/logs/stage_times.txt \
+	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/$(2).tcl 2>&1 | tee $(ECO)/logs/$(1).log
 
 $(ECO_EXTRACT)/parasitics/SS.spef: $(BUILD)/6_final.gds
 	cp $(BUILD)/6_final.odb $(BUILD)/final.odb
 	cp $(BUILD)/6_final.gds $(BUILD)/final.gds
 	signoff run signoff/vtu.toml --only parasitics --out $(ECO_EXTRACT)
 
-$(ECO)/6_1_fill.odb: $(ECO_EXTRACT)/parasitics/SS.spef $(STAMPS)/eco
+$(ECO)/eco_1.odb: $(ECO_EXTRACT)/parasitics/SS.spef $(STAMPS)/eco
 	rm -rf $(ECO)
 	@mkdir -p $(ECO)/logs $(BUILD)/logs
-	$(STAGE_ENV) INPUT_DB=$(BUILD)/6_final.odb SPEF_DIR=$(abspath $(ECO_EXTRACT))/parasitics OUTPUT_DB=$@ \
-	/usr/bin/time -f 'eco %e s %M KB' -a -o $(BUILD)/logs/stage_times.txt \
-	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee $(ECO)/logs/eco.log
-	@! grep -E '$(UNMATCHED)|$(UNCONSTRAINED)' $(ECO)/logs/eco.log
+	INPUT_DB=$(BUILD)/6_final.odb OUTPUT_DB=$@ $(call ECO_STAGE,eco_1,eco)
+	@! grep -E '$(UNMATCHED)|$(UNCONSTRAINED)' $(ECO)/logs/eco_1.log
+
+$(ECO)/eco_2.odb: $(ECO)/eco_1.odb
+	INPUT_DB=$< OUTPUT_DB=$@ CORNER=FF ECO_SDC=$(CURDIR)/flow/constraints/vtu_func.sdc $(call ECO_STAGE,eco_2,eco_hold)
+	@! grep -E '$(UNMATCHED)|$(UNCONSTRAINED)' $(ECO)/logs/eco_2.log
+
+$(ECO)/eco_3.odb: $(ECO)/eco_2.odb
+	INPUT_DB=$< OUTPUT_DB=$@ CORNER=FF ECO_SDC=$(CURDIR)/flow/constraints/vtu_shift.sdc $(call ECO_STAGE,eco_3,eco_hold)
+	@! grep -E '$(UNMATCHED)|$(UNCONSTRAINED)' $(ECO)/logs/eco_3.log
+
+$(ECO)/6_1_fill.odb: $(ECO)/eco_3.odb
+	INPUT_DB=$< OUTPUT_DB=$@ FILLER_LIST=$(ECO)/eco_1.fillers $(call ECO_STAGE,eco_route,eco_route)
 	cp $(BUILD)/6_final.sdc $(ECO)/6_1_fill.sdc
 
 $(ECO)/6_final.gds: $(ECO)/6_1_fill.odb
@@ -159,7 +172,7 @@ $(ECO)/6_final.gds: $(ECO)/6_1_fill.odb
 PLACED ?= $(BUILD)/8_detail_place.odb
 
 .PHONY: synth floorplan place cts grt route gds eco early check mode-timing ci-flow signoff scan-sim four-state idle-power power image test model help \
-	views check-views check-views-lef check-views-liberty check-views-timing clock-latency
+	views check-views check-views-lef check-views-liberty check-views-timing clock-latency pin-map port-budgets
 synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/5_grid.odb
 place: $(BUILD)/8_detail_place.odb
@@ -290,6 +303,15 @@ check-views-timing: $(VIEWS)/vtu_SS.lib $(VIEWS)/vtu_FF.lib
 	  fi; \
 	done; \
 	exit $$status
+
+# Port slack by interface for the integration notes, from the block's side
+# of check-views-timing
+port-budgets:
+	python3 scripts/port_budgets.py SS=$(VIEW_WORK)/block_SS.tsv FF=$(VIEW_WORK)/block_FF.tsv
+
+# Pin map for the integration notes
+pin-map: $(VIEWS)/vtu.lef
+	python3 scripts/pin_map.py $<
 
 # Clock insertion delay for the integration notes
 clock-latency: $(FINAL)
