@@ -172,7 +172,7 @@ $(ECO)/6_final.gds: $(ECO)/6_1_fill.odb
 PLACED ?= $(BUILD)/8_detail_place.odb
 
 .PHONY: synth floorplan place cts grt route gds eco early check mode-timing ci-flow signoff scan-sim four-state idle-power power image test model help \
-	views check-views check-views-lef check-views-liberty check-views-timing clock-latency pin-map port-budgets
+	views check-views check-views-lef check-views-liberty check-views-timing clock-latency pin-map port-budgets known-risks
 synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/5_grid.odb
 place: $(BUILD)/8_detail_place.odb
@@ -207,13 +207,14 @@ mode-timing:
 # Sign-off
 # The command runs in full on final.*, the routed block or its ECO, then the
 # project's own scripts. Each runs even when one before it failed, and the
-# target fails if any did.
+# target fails if any did. SIGNOFF_ARGS=--record records the figures.
 FINAL_DB = $(BUILD)/final.odb
 FINAL_NETLIST = $(BUILD)/final.v
 
+SIGNOFF_ARGS ?=
 signoff: $(BUILD)/6_final.gds views
 	status=0; \
-	signoff run signoff/vtu.toml || status=1; \
+	signoff run signoff/vtu.toml $(SIGNOFF_ARGS) || status=1; \
 	for target in check check-views scan-sim four-state idle-power; do \
 	  $(MAKE) --no-print-directory $$target PLACED=$(FINAL_DB) || status=1; \
 	done; \
@@ -308,6 +309,17 @@ check-views-timing: $(VIEWS)/vtu_SS.lib $(VIEWS)/vtu_FF.lib
 # of check-views-timing
 port-budgets:
 	python3 scripts/port_budgets.py SS=$(VIEW_WORK)/block_SS.tsv FF=$(VIEW_WORK)/block_FF.tsv
+
+# The known risks' timing on the final database, at SS and FF
+known-risks: $(FINAL)
+	@mkdir -p $(VIEW_WORK)
+	for corner in SS FF; do \
+	  if [ $(SPEF_DIR)/$$corner.spef -ot $(FINAL) ]; then echo "$(SPEF_DIR)/$$corner.spef is older than $(FINAL)"; exit 1; fi; \
+	  $(VIEW_ENV) CORNER=$$corner SPEF=$(SPEF_DIR)/$$corner.spef SDC_FILE=flow/constraints/vtu_func.sdc \
+	  $(OPENROAD) -exit -no_init -threads $(VIEW_THREADS) scripts/known_risks.tcl > $(VIEW_WORK)/known_risks_$$corner.log 2>&1 \
+	  || { tail -5 $(VIEW_WORK)/known_risks_$$corner.log; exit 1; }; \
+	  grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $(VIEW_WORK)/known_risks_$$corner.log; \
+	done
 
 # Pin map for the integration notes
 pin-map: $(VIEWS)/vtu.lef

@@ -94,6 +94,25 @@ clock gates stop every unit group, and the SRAM enables are low, so an
 idle block draws little more than its clock root, its registers and
 leakage.
 
+Supply connection and keep-outs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply pins are the block's M9 straps, 1.6 um wide and running north
+to south at a pitch of 21.6 um from 2.0 um inside the core's west edge,
+VDD and VSS alternating 3.2 um apart. The top connects to them with its
+own M9 straps laid over them along their whole length. Sign-off measures
+the block's drop with each net fed over the whole of its M9 pins, so the
+figure below holds only if every strap is fed in this way. The block has its own M8 straps at half that
+pitch, which the abstract lists as obstructions, so the top runs no M8
+over the block.
+
+The abstract obstructs M1 to M7 over the whole outline, so the top routes
+nothing through the block below M8. The pins lie on the west, north and
+south edges, on M4 and M5 (table below), and the top should keep its
+cells about 2 um away from those edges, as the block keeps its macros
+2 um from their neighbours, so that the pins stay reachable. There is no
+other keep-out.
+
 Power figures
 ~~~~~~~~~~~~~
 
@@ -323,3 +342,16 @@ The table gives the range of wrapper minus block slack in ps over 2,222
 port checks at each corner. The block's signed-off figures in the same
 run are those of sign-off (-103 ps setup at SS on ``shd_req_valid``, -21
 ps hold at FF on ``l2_fill_valid``).
+
+Estimates
+---------
+
+The SRAM macros have a typical view only, which the block uses at every
+corner with a 10% derate of its own. Every figure that crosses an SRAM is
+therefore an estimate: the timing of paths into the banks' fill inputs
+and out of the banks and the tag and queue macros, the hold at the SRAM
+pins (the view asks 50 ps at every corner), the arcs of the timing models
+that the Liberty header lists as resting on the typical view, and the
+SRAMs' share of power and of the IR drop, which comes from the figures
+of ``[power.macro_mw]`` in the limits (3 mW for each 256x128 macro, 3.5 mW
+for the 64x256 and 0.5 mW for each 64x28) rather than from the views.

@@ -580,45 +580,68 @@ Routed ECO
 ----------
 
 The last slew, setup and hold misses are repaired on the routed block by a
-scripted ECO (``make eco``, ``flow/eco.tcl``), timed against sign-off's own
-parasitics. The stage has sign-off extract the routed block first
-(``signoff run ... --only parasitics`` into ``build/signoff/eco-extract``)
-and reads ``SS.spef`` at the slow corner and ``FF.spef`` at the fast one,
-with the functional SDC read between two reads of the SPEF, as sign-off
-does. It starts from ``6_final.odb``, which it never writes, so a second
-run starts from the routed block again rather than from the last ECO.
+scripted ECO (``make eco``), timed against sign-off's own parasitics. The
+stage has sign-off extract the routed block first (``signoff run ...
+--only parasitics`` into ``build/signoff/eco-extract``, or the folder given
+as ``ECO_EXTRACT``) and reads the SPEF of each corner loaded, with the SDC
+read between two reads of the SPEF, as sign-off does. It starts from
+``6_final.odb``, which it never writes, so a second run starts from the
+routed block again rather than from the last ECO.
 
-After removing the fillers, the script repairs slew and capacitance with
-10% in hand, setup on the worst fifth of the failing endpoints with 10 ps,
-and hold with the block's 15 ps. A pin that hold repair leaves below
-0 ps gets a buffer of its own. Cells that kept their footprint (threshold
-swaps included) are locked while the new and resized ones are legalized,
-the nets whose pins changed lose their wires, and the global router
-routes them incrementally before the detailed router runs. The fillers
-go back with the masters they had. The stage fails on a Tcl error, on
-any routing violation or antenna left after five passes, and on an
-unrouted net. Its result passes through ORFS's final report and GDS
-merge in ``build/vtu/eco`` and is copied to ``final.odb``, ``final.gds``
-and ``final.v``, which sign-off and our own scripts read. ``make
-signoff`` does not call the ECO, because its routing costs as much as
-the flow's own (below). We run ``make eco`` first, and a new route puts
+The ECO runs in four OpenROAD sessions, each writing a database in
+``build/vtu/eco``:
+
+==============  =========================================  ===================
+Session         Repairs                                    Loaded
+==============  =========================================  ===================
+``eco_1``       slew and capacitance with 10% in hand,     SS and FF, ``func``
+                setup with 10 ps, hold with 15 ps          with scan freed
+``eco_2``       hold with 15 ps                            FF, ``func``
+``eco_3``       hold with 15 ps                            FF, ``shift``
+``eco_route``   detailed routing, antennas, fill           none
+==============  =========================================  ===================
+
+The hold sessions exist because sign-off times each mode at each corner
+alone. The SDC puts a port budget's reference on the register nearest the
+mean clock arrival, and with SS and FF loaded together that register is
+chosen for both corners. In run 08 the shift mode then read 11.7 ps more
+hold at FF on the shader data inputs than with FF alone (+10.1 against
+-1.6 ps). In shift mode the clock gates' test enables are held at 1,
+which OpenSTA passes no edge through, so ``eco_3`` frees ``scan_mode``
+to time the gated registers as sign-off does.
+
+In each repair session a pin that hold repair leaves below 0 ps gets a
+buffer of its own. Cells that kept their footprint (threshold swaps
+included) are locked while the new and resized ones are legalized, the
+nets whose pins changed lose their wires, and the global router routes
+them incrementally. The last session routes, repairs antennas and puts
+the fillers back with the masters they had. The stage fails on a Tcl
+error, on an SDC name that matches nothing, on an unconstrained endpoint,
+on any routing violation or antenna left after five passes, and on an
+unrouted net. Its result passes through ORFS's final report and GDS merge
+in ``build/vtu/eco`` and is copied to ``final.odb``, ``final.gds`` and
+``final.v``, which sign-off and our own scripts read. ``make signoff``
+does not call the ECO. We run ``make eco`` first, and a new route puts
 the routed block back into ``final.*``.
 
 The resizer times the nets it changes without wires, because the
-placement estimate cannot be mixed with a SPEF, and the script's figures
-after routing carry old parasitics, or none, on the changed nets. Timing
-after the ECO is therefore judged only by sign-off on the new database
-(``--only parasitics,slack,electrical``).
+placement estimate cannot be mixed with a SPEF, and a later session sees
+no parasitics on the nets that an earlier one changed. Timing after the
+ECO is therefore judged only by sign-off on the new database.
 
-Note that the detailed router does not keep the existing wires. On run
-06 it assigned tracks to 1.06 million guide segments, as many as in the
-flow's own route, and reached 38.7 GB a fifth of the way through its
-first pass on four threads, so an ECO costs a whole detailed route (two
-hours on twelve threads and 46 GB in run 06). Before routing, the stage
-waits until its own memory and the free memory add up to 46 GB, and fails
-after two hours. The run on run 06 was stopped at that point, so no ECO
-has yet been routed to the end, and the stage's checks after routing have
-not yet run.
+The detailed router keeps the wires of every net that still has them and
+routes only the nets without, but each of its passes still visits the
+whole die, and track assignment covers every guide again. On two small
+ASAP7 designs (440 and 5,900 nets) routed in scratch, an ECO route of
+eight new buffers took 75 to 85% of the flow's own detailed route, and
+the wires of the untouched nets were kept except for three to five nets
+beside spacing markers that a reloaded database shows even without an
+edit. On run 06 the router reached 38.7 GB a fifth of the way through its
+first pass on four threads, and the flow's route of run 09 peaked at
+44.8 GB. Before routing, the stage therefore waits until its own memory
+and the free memory add up to 44 GB, and fails after two hours. The experiments also showed that the global router's
+incremental pass is needed: nets whose wires are destroyed by hand get no
+guides and are left unrouted without a warning.
 
 Protocol models
 ---------------
