@@ -408,12 +408,18 @@ Target          Script                Pass
 
 ``make check-views`` runs three more checks on the hand-off views, which
 sign-off does not judge: the LEF's outline and pins against the final
-database (``check_lef.py``), every port with its direction, capacitance
+database, with a first line that names its generator (``check_lef.py``,
+seen to fail on an abstract without that line), every port with its
+direction, capacitance
 and arcs in both Liberty files (``check_liberty.py``), and the port slack
 of a wrapper timed with each Liberty file against the block's own, within
 16 ps (``view_timing.tcl`` and ``compare_port_slack.py``). The
 integration notes give how the views are made and how each check was seen
-to fail. ``make power`` reports power for hand-off and judges nothing.
+to fail. ``make power`` reports power for hand-off and judges nothing, as
+do ``make clock-latency``, ``port-budgets``, ``pin-map`` and
+``known-risks``, which give the integration notes their figures. Each of
+these fails on a missing database, SPEF or view, and ``pin_map.py`` and
+``port_budgets.py`` were seen to fail on a file without pins or slack.
 
 Port skew has no script of its own. In a flat block every port register
 sits in the one level, and sign-off's clocks check already holds each of

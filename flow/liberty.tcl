@@ -125,7 +125,11 @@ set model [regsub -line {^\s*nom_voltage\s*:.*$} $model "&\n[join $maps \n]"]
 
 set output [open $::env(VIEWS)/$library.lib w]
 puts $output "/* $library: vtu timing model written by flow/liberty.tcl (OpenROAD write_timing_model) from the routed database, sign-off's $corner parasitics and flow/constraints/vtu_views.sdc */"
-puts $output "/* The SRAM macros have only a typical view, and the arcs of these ports rest on it: [join [bus_ranges $sram_ports]] */"
+if {[llength $sram_ports]} {
+  puts $output "/* The SRAM macros have only a typical view, and the arcs of these ports rest on it: [join [bus_ranges $sram_ports]] */"
+} else {
+  puts $output "/* The SRAM macros have only a typical view, and no port has a path through one, so no arc rests on it */"
+}
 puts $output "/* The delays leave out the block's OCV derates, and each clock-to-output arc is the latest path to its output, so hold against an output is optimistic (see doc/integration.rst) */"
 puts -nonewline $output $model
 close $output

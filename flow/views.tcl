@@ -82,6 +82,7 @@ dict for {layer rects} $bloated {
 lappend body "    LAYER M8 ;" {*}[lmap rect [dict get $shapes M8] {string cat "     " $rect}]
 
 set channel [open $views/vtu.lef w]
+puts $channel "# vtu abstract written by flow/views.tcl (OpenROAD write_abstract_lef) from the routed database"
 puts -nonewline $channel [join [concat $head [list "  OBS"] $body $tail] \n]
 close $channel
 puts "views: wrote $views/vtu.lef with [dict size $bloated] bloated layers, [llength [dict get $shapes M8]] M8 shapes"

@@ -47,6 +47,12 @@ def box_text(layer, xl, yl, xh, yh):
     return f"{layer} ({microns(xl)} {microns(yl)}) ({microns(xh)} {microns(yh)})"
 
 
+# Header
+with open(args.lef) as handle:
+    first = handle.readline()
+if not (first.startswith("#") and "written by" in first):
+    fail("the first line does not name the abstract's generator")
+
 # Outline
 die = block.getDieArea()
 width = master.getWidth() * scale

@@ -22,7 +22,14 @@ proc pins_of {pattern pin} {
 # The lanes' input registers load the staging file's word in the cycle
 # after the read select is registered, with no exception on the path.
 set lane_inputs [pins_of {g_lane*.u_lane.texels*} D]
-set stage_registers [get_cells -quiet -hierarchical -filter "is_sequential == true" u_stage.*]
+# The netlist is flat, and the staging file's registers are named u_stage.
+# or u_stage/ after their arrays, so they are picked by name.
+set stage_registers {}
+foreach register [all_registers -cells] {
+  if {[string match {u_stage[./]*} [get_full_name $register]]} {
+    lappend stage_registers $register
+  }
+}
 if {[llength $stage_registers] == 0} {
   error "no staging registers"
 }

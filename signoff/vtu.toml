@@ -94,3 +94,14 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, their enables and the chains are added after synthesis; clock gate test enables move to scan_mode there too"
+
+# Hand-off views
+# The committed abstract and timing models must equal what make views
+# builds from the final database.
+[[rebuilt]]
+committed = "views/vtu.lef"
+built = "build/views/vtu.lef"
+
+[[rebuilt]]
+committed = "views/vtu_*.lib"
+built = "build/views/vtu_*.lib"
