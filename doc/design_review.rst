@@ -93,7 +93,7 @@ measures it.
      - Entries keyed by z parity, so a texel has eight write sources, and
        the region sized at 70% density, near a sixth of the core.
      - floorplan check (staging bounding box against a fifth of the core)
-     - closed: 12.0% of the core at run 08's placement
+     - closed: 12.3% of the core on run 09's final database
    * - R8
      - The core raises its acknowledge, and ``rst_core_n`` falls 1 ns
        later: the acknowledge can still cross, so ``cfg_ack`` rises inside

@@ -56,6 +56,52 @@ its tags are clear. Software should write descriptors while no quad that
 uses them is in flight (STATUS BUSY low), and must write CTRL INVALIDATE
 after it changes a texture in memory.
 
+Pins and budgets as met
+-----------------------
+
+The pins lie on three edges (``make pin-map`` on run 09's abstract):
+
+=====  =====  ======  ====  ==================================================
+Edge   Layer  Kind    Pins  Ports
+=====  =====  ======  ====  ==================================================
+west   M4     input   421   ``shd_req_data[419:0]``, ``shd_req_valid``
+west   M4     output  147   ``shd_req_ready``, ``shd_rsp_data[144:0]``,
+                            ``shd_rsp_valid``
+north  M5     input   514   ``l2_fill_data[511:0]``, ``l2_fill_valid``,
+                            ``l2_req_ready``
+north  M5     output  36    ``l2_fill_ready``, ``l2_req_addr[33:0]``,
+                            ``l2_req_valid``
+south  M5     input   68    ``cfg_addr[11:0]``, ``cfg_req``,
+                            ``cfg_wdata[31:0]``, ``cfg_we``, ``clk_cfg``,
+                            ``clk_core``, ``rst_cfg_n``, ``rst_core_n``,
+                            ``scan_en``, ``scan_in[15:0]``, ``scan_mode``
+south  M5     output  49    ``cfg_ack``, ``cfg_rdata[31:0]``,
+                            ``scan_out[15:0]``
+=====  =====  ======  ====  ==================================================
+
+Each budget is the time the block leaves to the neighbour, counted from
+the mean clock arrival at the block's registers. The block meets its side
+of every budget with the slack below, in ps, on sign-off's parasitics with
+the block's OCV derates (``make port-budgets``, run 09). A positive figure
+is the block's own margin. The budget is the neighbour's and is not
+reduced by it.
+
+=====================  ======  ========  =======  ========  =======
+Interface              Budget  SS setup  SS hold  FF setup  FF hold
+=====================  ======  ========  =======  ========  =======
+shader inputs          365 ps  +67.8     +35.8    +282.6    +6.4
+shader outputs         365 ps  +246.8    +101.5   +360.7    +52.3
+L2 inputs              500 ps  +55.9     +52.4    +210.9    +5.7
+L2 outputs             500 ps  +127.6    +125.8   +249.7    +69.3
+register port inputs   2 ns    +1612.8   +50.1    +1752.1   +14.9
+register port outputs  2 ns    +1812.0   +103.0   +1894.8   +49.3
+scan inputs            365 ps  +203.7    +0.6     +313.6    -3.6
+scan outputs           365 ps  +53.5     +196.3   +236.3    +103.2
+=====================  ======  ========  =======  ========  =======
+
+The -3.6 ps on the scan inputs is run 09's one hold miss (``scan_in[8]``),
+which is open.
+
 Clocks and resets
 -----------------
 
@@ -67,6 +113,19 @@ Signal          Edge   Use
 ``rst_core_n``  south  asserted asynchronously, released through a synchronizer
 ``rst_cfg_n``   south  asserted asynchronously, released through a synchronizer
 ==============  =====  ========================================================
+
+The clocks enter on the south edge and reach the registers after the
+insertion delays below (``make clock-latency``, run 09). The mean is what
+the port budgets count from. The minimum is at the SRAMs, which are
+tapped earlier than the registers on purpose.
+
+======  ================  ================  ===============
+Corner  clk_core mean     clk_core min-max  clk_cfg mean
+======  ================  ================  ===============
+SS      340.7 ps          285.6-422.9 ps    91.4 ps
+TT      262.3 ps          221.5-333.6 ps    67.9 ps
+FF      218.9 ps          183.3-283.0 ps    55.7 ps
+======  ================  ================  ===============
 
 A reset of one domain alone is allowed at any time. A core reset drops
 the quads in flight, clears descriptors, counters and tags, and holds
@@ -102,7 +161,14 @@ to south at a pitch of 21.6 um from 2.0 um inside the core's west edge,
 VDD and VSS alternating 3.2 um apart. The top connects to them with its
 own M9 straps laid over them along their whole length. Sign-off measures
 the block's drop with each net fed over the whole of its M9 pins, so the
-figure below holds only if every strap is fed in this way. The block has its own M8 straps at half that
+figure below holds only if every strap is fed in this way.
+
+The block's own static drop is 1.34% on VDD and 1.26% on VSS (9.4 and
+8.8 mV, sign-off on run 09), worst at the tag macros in the north-west
+corner. Drops in a hierarchy add, so of the 3% that each rail may lose,
+1.66% on VDD and 1.74% on VSS are left for the grid above the block and
+the package. The figure uses the SRAM powers of the limits (see
+Estimates below). The block has its own M8 straps at half that
 pitch, which the abstract lists as obstructions, so the top runs no M8
 over the block.
 
@@ -145,16 +211,17 @@ the full-load row here and is not a hand-off number.
 
 The script prints the table below and writes it to
 ``build/power/power.txt``, with each corner's report in ``TT.log`` and
-``SS.log`` beside it. The figures are taken from the final run.
+``SS.log`` beside it. The figures are run 09's, on sign-off's parasitics
+of that run.
 
 ==========  ======  ========  ========  ========  ===========
 Window      Corner  Cells     SRAMs     Block     96 copies
                     (mW)      (mW)      (mW)      (W)
 ==========  ======  ========  ========  ========  ===========
-full load   TT
-full load   SS
-idle        TT
-idle        SS
+full load   TT      69.00     3.88      72.88     7.00
+full load   SS      58.18     3.88      62.06     5.96
+idle        TT      4.11      0.00      4.11      0.39
+idle        SS      5.76      0.00      5.76      0.55
 ==========  ======  ========  ========  ========  ===========
 
 The target fails, and prints no table, when the netlist, database, a SPEF
@@ -188,8 +255,11 @@ File                Contents
 ``vtu_shift.sdc``   scan shift constraints as signed off
 ==================  ========================================================
 
-The LEF and the two Liberty files are the views to commit under ``views/``,
-so that sign-off's ``rebuilt`` check can compare them with every new build.
+The LEF and the two Liberty files are committed under ``views/``, from run
+09, and sign-off's ``rebuilt`` check compares them with every new build.
+A new final database therefore needs ``make views`` and the three files
+copied into ``views/`` before its sign-off run. The GDS, netlist and SPEF
+are built, not committed.
 Note that both SDC files source ``/opt/signoff/sdc.tcl`` for the budgets'
 reference pins, so the top needs that file too.
 
@@ -197,7 +267,7 @@ Netlist and abstract
 ~~~~~~~~~~~~~~~~~~~~
 
 The netlist is written with ``write_verilog -remove_cells``, which leaves
-out every master without a signal pin. On run 06 that drops 175,571
+out every master without a signal pin. On run 09 that drops 173,353
 fillers, decaps and taps, and the file equals the flow's ``6_final.v``.
 
 ``write_abstract_lef`` alone writes every shape (6.4 MB), which leaves
@@ -207,10 +277,10 @@ included, so the top could run no supply strap over the block and its M9
 supply pins would lie under an obstruction. ``flow/views.tcl`` therefore
 keeps the bloated abstract's pins, covers M1 to M7 over the whole outline,
 takes the M8 obstructions from the unbloated abstract (the block's own
-straps, 27 rectangles) and leaves M9 to the supply pins.
+straps, 52 rectangles on run 09) and leaves M9 to the supply pins.
 
 =========  ===================================================
-Layer      Run 06 abstract
+Layer      Run 09 abstract
 =========  ===================================================
 outline    246.888 x 190.890 um
 M4, M5     1,235 signal pins on the west, north and south edges
@@ -238,12 +308,13 @@ We change three things in the written file. The supply pins become
 ``pg_pin`` groups with a ``voltage_map`` at the library's nominal voltage
 (0.63 V at SS, 0.77 V at FF), the missing semicolon after the cell's area
 is restored, and a header names the generator. The header also lists the
-ports that have a path to or from an SRAM (``l2_fill_data[511:0]`` and
-``l2_fill_valid``). The SRAMs have only a typical view, so at both corners
-those arcs rest on it.
+ports that have a path to or from an SRAM, whose arcs would rest on the
+SRAMs' typical view at both corners. Since the fill port is registered
+(run 07 on), no port has such a path, and the header says so. The LEF
+abstract's first line names its generator too.
 
 =======================  =====  =====
-Arcs (run 06)            SS     FF
+Arcs (runs 06 and 09)    SS     FF
 =======================  =====  =====
 setup                    997    997
 hold                     995    995
@@ -276,7 +347,8 @@ out the block's OCV derates (5%, and 10% on the SRAMs), because
 scales the clock-to-output arcs like any cell, but the setup and hold
 values of the inputs stay nominal. On run 06 the derates take up to 74 ps
 of input setup slack at SS and 49 ps at FF, and 65 ps of input hold slack
-at SS and 37 ps at FF, which the top's budgets must leave to the block.
+at SS and 37 ps at FF (run 09: 51 and 30 ps of setup, 48 and 30 ps of
+hold), which the top's budgets must leave to the block.
 Second, each clock-to-output arc is the latest path to its output, and
 the file has no value for the earliest one. Hold against an output
 is therefore optimistic at the top, by up to 31 ps at FF on run 06
@@ -332,16 +404,14 @@ external load at the driver rather than at the end of the port's wire,
 which is worth about 2 ps. ``VIEW_TOLERANCE`` is therefore 16 ps.
 
 ==============  ==========  ===========  ==========  ===========
-Run 06          SS setup    SS hold      FF setup    FF hold
+Run 09          SS setup    SS hold      FF setup    FF hold
 ==============  ==========  ===========  ==========  ===========
-inputs          +1.6, +8.2  -7.3, -0.4   +1.5, +5.5  -5.1, -1.7
-outputs         +2.2, +6.6  not judged   -1.4, +2.2  not judged
+inputs          -0.2, +7.2  -5.1, +1.9   -1.8, +3.2  -2.8, +2.1
+outputs         +5.4, +8.8  not judged   +0.1, +5.0  not judged
 ==============  ==========  ===========  ==========  ===========
 
 The table gives the range of wrapper minus block slack in ps over 2,222
-port checks at each corner. The block's signed-off figures in the same
-run are those of sign-off (-103 ps setup at SS on ``shd_req_valid``, -21
-ps hold at FF on ``l2_fill_valid``).
+port checks at each corner. Run 06's ranges were within 9 ps as well.
 
 Estimates
 ---------

@@ -17,6 +17,7 @@ Run  Commit        Stage reached    WNS (ps)    TNS (ns)    Hold  Overflow  DRC 
 06   a4a795a       GDS, sign-off    -103.4      -12.5       -21   0         0    26,216 (58%)    06_routed
 07   9928ae8       global route     -36.6       -0.119      +12   0         --   26,635 (59%)    07_closure, 07_grid
 08   abd094c       global route     -10.0       -0.015      -1.6  0         --   26,536 (59%)    07_closure
+09   ed8a735       GDS, sign-off    -65.2       -1.596      -3.6  0         0    26,536 (59%)    09_routed
 ===  ============  ===============  ==========  ==========  ====  ========  ===  ==============  =====================
 
 Run 02 is the synthesis with ``LANES = 1`` that decided the lane count.
@@ -26,8 +27,9 @@ used the RTL of commit 548b29f with the flow scripts as they stood before
 commit 9c19b38. Run 05's detailed routing had not finished when its row
 was written (691 router violations after ten passes). Run 01 used
 the flow scripts as they stood before commit 73ab06c, which are not kept.
-Run 06's slack is sign-off's on extracted wires, one corner at a time,
-and its DRC count is the router's. The slack of runs 07 and 08 is
+The slack of runs 06 and 09 is sign-off's on extracted wires, one corner
+at a time, and their DRC count is the router's. Run 09 is run 08's global
+route routed, with the same RTL and flow. The slack of runs 07 and 08 is
 ``make mode-timing``'s on the global-route estimate, one corner a session,
 and their hold is the worst of both modes. The
 other rows are the flow's own figures.

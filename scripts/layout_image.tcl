@@ -12,7 +12,7 @@ if {$view eq "cells"} {
 }
 set commands "gui::set_display_controls {*} visible false\n"
 foreach group $shown {
-  append commands "gui::set_display_controls $group visible true\n"
+  append commands "[list gui::set_display_controls $group visible true]\n"
 }
 if {$view eq "routed"} {
   append commands "gui::set_display_controls {Nets/Power} visible false\n"

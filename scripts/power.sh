@@ -40,9 +40,10 @@ EOF
 echo "$name: SRAM figures from $limits: $macro_mw"
 
 # Workload run and traces
-# The gate-level build and its traces are idle-power's, so that one build
-# serves both targets.
-work=${IDLE_POWER_DIR:-build/idle_power}
+# The gate-level build is the same as idle-power's, but in a folder of its
+# own, because the two can run at the same time, and a shared folder broke
+# idle-power's build when they did on run 09.
+work=${POWER_SIM_DIR:-build/power/sim}
 mkdir -p "$work" || fail "cannot make $work"
 work=$(realpath "$work")
 source scripts/power_sim.sh

@@ -10,43 +10,45 @@ SystemVerilog with a Python reference model, hardened flat in ASAP7 at
 OpenROAD stages to detailed placement and scan stitching, and ORFS's clock
 tree, routing and GDS steps.
 
-![Routed block, run 06](runs/images/vtu_routed.png)
+![Routed block, run 09](runs/images/vtu_routed.png)
 
-The picture is run 06 after detailed routing: data banks along the north
+The picture is run 09 after detailed routing: data banks along the north
 edge in two mirrored pairs, queue and tag macros in the north-west corner,
 the staging file at the centre, the shader port on the west edge and the
 register port, clocks and scan pins on the south edge.
 
-**The block is not signed off.** The last whole `signoff run` is run 06's
-(routed to GDS, FAIL on setup, hold, slew, clock-pin slew, IR drop and the
-RTL comparison). Runs 07 and 08 take the fixes for each of those through
-global routing. Run 08, on the current RTL, misses setup at SS by 10 ps
-on 3 coalescer endpoints and shift-mode hold at FF by 1.6 ps there; it
-has not been routed or signed off. Every open item is listed in
-`signoff/pending`.
+**The block is not signed off.** The last whole `signoff run` is run 09's
+(run 08's global route taken to GDS, recorded). It ends in SIGNOFF OPEN:
+setup misses at SS by 65.2 ps, inside the coalescer, and hold by 3.6 ps
+at FF on one scan input path. Every other sign-off check passes, among
+them slew, clock-pin slew, static IR drop and the RTL comparison, which
+failed on run 06. Both open items are listed in `signoff/pending`.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Quad interval, sustained all-hit stream | at most 2.0 cycles | 2.00 | bench `workload`, commit 1891fd0 |
-| All-hit quad latency | at most 28 cycles | 26 | bench `directed` and `workload`, commit 1891fd0 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty, 909 ps | WNS at least 0 | -103.4 ps, 581 endpoints, TNS -12.5 ns (extracted, sign-off, run 06); -10.0 ps, 3 endpoints, TNS -0.015 ns (global-route estimate, run 08) | run 06, commit a4a795a; run 08, commit abd094c |
-| Hold at SS, TT and FF, 8 ps uncertainty | not negative | -21.4 ps at FF on the data banks' fill inputs (sign-off, run 06); +10.0 ps in func and -1.6 ps in shift at FF (global-route estimate, run 08) | runs 06 and 08 |
-| Slew | Liberty's limits; clock pins at most 60 ps at TT | 203 pins over 320 ps at SS; one clock pin at 67.8 ps at TT (sign-off, run 06); not yet measured after the fixes of run 07 | run 06 |
-| Port budgets (365 ps shader, 500 ps L2, 2 ns register port) | in the SDC from the mean clock arrival | sign-off's `sdc`, `constrained` and `exceptions` checks pass, in the whole run and again with the current shift SDC | run 06 |
-| SLVT share | at most 35% of cells | 11.3% | run 06 |
-| Utilization at the start, core shape, die area | 54%, 1.3 wide to 1 tall, die at most 47,200 um2 | 54.6%, 242.6 x 186.6 um, die 246.9 x 190.9 um = 47,128 um2 (fixed in the floorplan stage) | run 07 |
-| Staging file's placed box | at most a fifth of the core | 12.4% of the core | run 06 |
-| Pins | shader west, L2 north, the rest south | met | run 06 |
-| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, power pins on M9; sign-off's `routing` check passes | run 06 |
-| DRC and LVS | no violation | both pass (DRC on 100 of 500 windows drawn by sign-off; LVS traces metal to the cell pins, since the kit has no LVS deck) | run 06 |
-| Scan | 16 chains within one flop, lockup latch at each change of clock | 16 chains of 932 and 933 flops, 2 lockup latches; shift simulation passes on the final netlist | run 06 |
-| Four-state reset | no control output unknown after reset | passes on the final netlist | run 06 |
-| Idle power after 1,000 request-free cycles | at most 15% of the sustained workload's | 5.9% (3.36 against 56.93 mW, TT, final database) | run 06 |
-| Skew at the port registers | within 5% of the period or 30 ps of the mean | sign-off: 35.5 ps at SS over the 682 `clk_core` port registers, 1.9 ps over the 77 of `clk_cfg` | run 06 |
-| Static IR drop | within 3% per rail | 4.0% on VDD, 3.9% on VSS (sign-off, run 06); 1.34% and 1.26% with the new grid on run 06's database, by sign-off's own script | run 06, `runs/07_grid.rst` |
-| Cells | estimate 50,000; limits ceiling 100,000 | 124,801 at synthesis (the size check passes at 1.5 times), 144,056 instances at global route, macros and taps included, of which 12,418 are hold buffers | run 08 |
+| Quad interval, sustained all-hit stream | at most 2.0 cycles | 2.00 | sign-off's bench, run 09, commit ed8a735 |
+| All-hit quad latency | at most 28 cycles | 26 | sign-off's bench, run 09 |
+| Die area | at most 47,200 um2 | 47,128 um2 (246.9 x 190.9 um, core 242.6 x 186.6 um, fixed in the floorplan stage) | run 09 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty, 909 ps | WNS at least 0 | -65.2 ps, 163 endpoints, TNS -1.596 ns (31 inside the coalescer, 127 from `u_regs` into `u_addr`, 5 from `u_addr` into `u_coalesce`) | run 09 |
+| Hold at SS, TT and FF, 8 ps uncertainty | not negative | -3.6 ps at FF and -1.2 ps at TT, one endpoint (`scan_in[8]` into a staging flop's SI pin), in both modes | run 09 |
+| Slew and capacitance | Liberty's limits | no pin over; worst slew 313.3 ps against 320 ps at SS | run 09 |
+| Clock-pin slew | at most 60 ps at TT | 58.5 ps | run 09 |
+| Port budgets (365 ps shader, 500 ps L2, 2 ns register port) | in the SDC from the mean clock arrival | sign-off's `sdc`, `constrained` and `exceptions` checks pass; worst port slack by interface in `doc/integration.rst` | run 09 |
+| Skew at the port registers | within 5% of the period or 30 ps of the mean | 35.0 ps at SS over the 1,165 `clk_core` port registers (at most 45.5), 2.7 ps over the 77 of `clk_cfg` | run 09 |
+| SLVT share | at most 35% of cells | 12.7% | run 09, `make check` |
+| Utilization at the start, core shape | 54%, 1.3 wide to 1 tall | 54.5%, aspect 1.300; 58.6% placed at the end | run 09, `make check` |
+| Staging file's placed box | at most a fifth of the core | 12.3% of the core | run 09, `make check` |
+| Pins | shader west, L2 north, the rest south | met | run 09, `make check` |
+| Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, power pins on M9; sign-off's `routing` check passes | run 09 |
+| DRC and LVS | no violation | both pass (LVS traces metal to the cell pins, since the kit has no LVS deck) | run 09 |
+| RTL against the layout | every register proved | 16,029 of 16,029 registers, 216 of 216 outputs | run 09 |
+| Scan | 16 chains within one flop, lockup latch at each change of clock | 16 chains of 978 and 979 flops, 2 lockup latches; shift simulation passes on the final netlist | run 09 |
+| Four-state reset | no control output unknown after reset | passes on the final netlist | run 09 |
+| Idle power after 1,000 request-free cycles | at most 15% of the sustained workload's | 6.4% (3.77 against 58.92 mW, TT, final database) | run 09, `make idle-power` |
+| Static IR drop | within 3% per rail | 1.34% on VDD, 1.26% on VSS | run 09 |
+| Cells | estimate 50,000; limits ceiling 100,000 | 124,792 at synthesis (the size check passes at 1.5 times) | run 09 |
 
 Timing figures that cross an SRAM rest on its typical-only view (with a
 10% derate), so they are estimates.
@@ -75,38 +77,41 @@ Closed:
   names kept, scan swap, a fixed floorplan (die 47,128 um2), macro and pin
   placement, staging fence, power grid to M9, placement with setup repair,
   16 scan chains, a designed clock tree (root gates at their branch
-  centres, SRAMs tapped one by one), global routing with repair margins
-  taken from run 06's sign-off (runs 07 and 08), and detailed routing, fill and the
-  GDS (run 06).
-- The project's scripts for scan shift, four-state reset and idle power,
-  and the floorplan and scan check, pass on run 06's final database.
-  `make views` builds the hand-off views with three checks of its own,
-  `make power` the power report, and `make mode-timing` both modes at SS
-  and FF; all were tried on run 06's database.
+  centres, SRAMs tapped one by one), global routing with repair margins,
+  detailed routing, fill and the GDS (run 09).
+- Run 09's whole sign-off passes every check but slack: slew, clock-pin
+  slew, static IR drop and the RTL comparison, which failed on run 06,
+  now pass (`runs/09_routed.rst`).
+- The project's floorplan and scan check, scan shift, four-state and idle
+  power scripts pass on run 09's final database.
+- Hand-off views: `make views` builds them, `make check-views` runs three
+  checks of our own, and the LEF and both Liberty files from run 09 are
+  committed under `views/`. `make power`, `make clock-latency`,
+  `make port-budgets`, `make pin-map` and `make known-risks` give the
+  figures of `doc/integration.rst`.
 - CI runs the bench with coverage, the mutants, the model tests, the flow
   through scan stitching, the early sign-off run and the floorplan check.
 
 Open (each sign-off item with its figure in `signoff/pending`):
 
-- Setup: 3 endpoints under 0 (-10.0 ps, inside the coalescer) and 198
-  under the 25 ps repair margin at SS at run 08's global route. Run 07,
-  on the RTL before the last register-name fixes, missed instead on L2
-  fill data pins, where five hold buffers gave 87 ps more hold at FF than
-  needed and cost 250 ps at SS; why the repair put them in is not yet
-  known.
-- Shift-mode hold at FF, -1.6 ps at run 08's global route on the shader
-  data pins, which the functional repair does not see.
-- Hold, slew, clock-pin slew, IR drop and the RTL comparison have fixes in
-  place that are shown at global route or on run 06's database, but not
-  yet on a routed run or by sign-off.
-- `make eco` repairs the routed block, but its detailed routing reroutes
-  the whole block (about 40 GB), and it has not completed on this
-  machine.
-- The Liberty views carry no OCV derate, so input setup and hold read up
-  to 74 ps better than sign-off's at SS (`doc/integration.rst`).
+- Setup at SS, -65.2 ps on run 09. The 31 worst endpoints are inside the
+  coalescer, where 20 levels of SLVT logic run from `pass_select_base` to
+  `out_slot_line`; that class needs the RTL. The 127 paths from `u_regs`
+  into `u_addr` miss by up to 25.6 ps. Extraction cost these paths up to
+  55 ps against run 08's global-route estimate, more than the flow's
+  25 ps repair margin.
+- Hold at FF, -3.6 ps on one scan input path on run 09.
+- `make eco` now runs in four sessions (functional repair at SS and FF,
+  then hold at FF alone in each mode, then routing). Its three repair
+  sessions ran on run 09's database (`runs/09_routed.rst`), but its
+  routing session has not been run, so no ECO has been routed or signed
+  off.
+- The Liberty views carry no OCV derate, so input setup and hold read
+  better than sign-off's (`doc/integration.rst`).
 - The block is well over the cell estimate (runs/02_lane_count.rst,
   runs/04_clock_gates.rst), and hold repair adds some 12,400 buffers,
   most of them on scan paths.
+- Release 1.0 waits for SIGNOFF PASS.
 
 Noted:
 
@@ -147,11 +152,12 @@ database and the floorplan and scan check.
 |---|---|
 | `make place` | synthesis through detailed placement in `build/vtu/`, one database per stage |
 | `make gds` | clock tree, routing, fill, `final.odb` and `final.gds` |
-| `make signoff` | the views, the whole `signoff run`, then every project script on the final database |
+| `make signoff` | the views, the whole `signoff run` (`SIGNOFF_ARGS=--record` records it), then every project script on the final database |
 | `make check` | floorplan and scan targets (`PLACED=` any database from global placement on) |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-sim`, `four-state`, `idle-power` | one project script on the final netlist or database |
-| `make views`, `check-views` | the hand-off views from the final database, and their three checks |
+| `make views`, `check-views` | the hand-off views from the final database into `build/views/` (GDS, netlist, LEF, Liberty at SS and FF, SPEF at SS, TT and FF, the SDC of each mode), and their three checks |
+| `make clock-latency`, `port-budgets`, `pin-map`, `known-risks` | the integration figures of the final database |
 | `make power` | idle and full-load power at TT and SS, per copy and for 96 copies |
 | `make mode-timing` | both modes at SS and FF on a placed or routed database (`MODE_DB=`) |
 | `make eco` | the scripted ECO on the routed block (see Open) |
@@ -163,6 +169,6 @@ database and the floorplan and scan check.
 redone only when the content of its inputs changes. Synthesis takes about
 8 minutes, placement with stitching 15 and the clock tree with its repair
 27 (run 07), global routing with its repair 34 (run 07), and detailed
-routing with fill and the GDS two hours on 12 threads, with a peak of 46
-GB of memory (run 06). A whole `signoff run` took about an hour with
-`-j 6` (run 06).
+routing with fill and the GDS 2 hours 45 minutes on 10 threads, with a
+peak of 45 GB of memory (run 09). A whole `signoff run` took 54 minutes
+with `-j 6` (run 09).
