@@ -84,6 +84,25 @@ selection, and repair cannot remove it. At run 08's global route the same
 endpoints read -10.0 ps, so extraction cost this path 55 ps here, more than
 the 25 ps repair margin allows for.
 
+The paths from ``u_regs`` into ``u_addr`` have about 760 ps of logic,
+but they also launch late. The tree builder split the free-running
+branch into a tree for the root gates and one for the registers
+(``clkroot_clk_core_y_regs``) and put eight delay buffers ahead of the
+registers' tree to line it up with the gated branches (``delaybuf_1`` to
+``delaybuf_8``, 180 ps at SS). ``u_regs.state[0]`` is clocked at 363 ps,
+while the capture flop in ``u_addr`` on the front branch is clocked at
+296 ps, so the line-up overshoots by 67 ps:
+
+::
+
+   delaybuf_8_clk_core/Y (BUFx16f_ASAP7_75t_L)        215.1
+   clkbuf_leaf_44_clkroot_clk_core_y_regs/Y            361.5
+   u_regs.state[0]$_SDFF_PN0_/CLK                      363.4
+   u_addr.out_record[272]$_DFFE_PP_/CLK                1205.4 (296.4 after the edge)
+   slack (VIOLATED)                                    -25.6
+
+That class needs the tree's delay line shortened rather than the logic.
+
 IR drop
 ~~~~~~~
 
