@@ -85,13 +85,12 @@ endpoints read -10.0 ps, so extraction cost this path 55 ps here, more than
 the 25 ps repair margin allows for.
 
 The paths from ``u_regs`` into ``u_addr`` have about 760 ps of logic,
-but they also launch late. The tree builder split the free-running
-branch into a tree for the root gates and one for the registers
-(``clkroot_clk_core_y_regs``) and put eight delay buffers ahead of the
-registers' tree to line it up with the gated branches (``delaybuf_1`` to
-``delaybuf_8``, 180 ps at SS). ``u_regs.state[0]`` is clocked at 363 ps,
-while the capture flop in ``u_addr`` on the front branch is clocked at
-296 ps, so the line-up overshoots by 67 ps:
+and they also launch late and capture early. ``u_regs.state[0]`` sits on
+the free-running registers' tree, which the tree builder split from the
+root gates' net (``clkroot_clk_core_y_regs``) and put behind eight delay
+buffers (``delaybuf_1`` to ``delaybuf_8``, 180 ps at SS). It is clocked
+at 363 ps, while the capturing flop in ``u_addr`` on the front branch is
+clocked at 296 ps:
 
 ::
 
@@ -101,7 +100,13 @@ while the capture flop in ``u_addr`` on the front branch is clocked at
    u_addr.out_record[272]$_DFFE_PP_/CLK                1205.4 (296.4 after the edge)
    slack (VIOLATED)                                    -25.6
 
-That class needs the tree's delay line shortened rather than the logic.
+The delay line itself is not too long. On the tree stage's database, with
+placement wires at SS, the free-running registers' mean arrival is 371 ps
+against 378 to 396 ps for the four gated branches. The 67 ps come from
+the spread inside the branches, a late leaf of the free-running tree
+against an early one of the front branch. This class needs the
+registers' leaves placed or clustered with the flops they drive, or a
+register stage less logic, rather than a shorter delay line.
 
 IR drop
 ~~~~~~~

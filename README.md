@@ -97,8 +97,9 @@ Open (each sign-off item with its figure in `signoff/pending`):
 - Setup at SS, -65.2 ps on run 09. The 31 worst endpoints are inside the
   coalescer, where 20 levels of SLVT logic run from `pass_select_base` to
   `out_slot_line`; that class needs the RTL. The 127 paths from `u_regs`
-  into `u_addr` miss by up to 25.6 ps, because the tree builder's delay
-  line clocks the free-running registers 67 ps after the front branch. Extraction cost these paths up to
+  into `u_addr` miss by up to 25.6 ps. Their launching register is
+  clocked 67 ps after the capturing flop, from the spread inside the
+  branches rather than from the branches' line-up. Extraction cost these paths up to
   55 ps against run 08's global-route estimate, more than the flow's
   25 ps repair margin.
 - Hold at FF, -3.6 ps on one scan input path on run 09.
