@@ -168,6 +168,28 @@ SRAM 131.8 ps at SS and 143.1 ps at FF. The bench gives an all-hit
 latency of 26 cycles against 28 and a quad interval of 2.00 against 2.0,
 and the SLVT share is 12.7% against 35%.
 
+Power
+-----
+
+``make power`` on this database, with the parasitics of this sign-off
+run and the bench's own activity (``build/power/power.txt``):
+
+::
+
+   window     corner  cells mW  SRAMs mW  block mW   96 copies W
+   full load  TT         69.00      3.88     72.88         6.997
+   full load  SS         58.18      3.88     62.06         5.958
+   idle       TT          4.11      0.00      4.11         0.395
+   idle       SS          5.76      0.00      5.76         0.553
+
+The idle ratio of the target table is idle-power's own (3.77 against
+58.92 mW of standard cells at TT, 6.4%), from the same database. That
+script extracts the wires with OpenROAD's own extractor rather than
+reading sign-off's SPEF, and its steady figure lies 15% below ``make
+power``'s 69.00 mW for the same window and corner. The cause of the gap
+is not yet found. By ``make power``'s figures the ratio is 6.0% (4.11
+against 69.00 mW).
+
 Clock insertion
 ---------------
 
