@@ -235,4 +235,7 @@ for 46 GB of memory, which this 47 GB machine does not free while anything
 else runs, and a route of this block takes about as long as the flow's
 own (2.5 hours), which left no time to sign its result off in this
 session. Its threshold is now 44 GB, and no ECO result has been signed
-off.
+off. The routing session's script was run once on a small scratch design
+of about 5,100 cells with eight buffers added and their nets released by
+the incremental global route: it routed them, passed its checks, put the
+fillers back and wrote the database in 2 minutes.
