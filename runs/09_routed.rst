@@ -239,3 +239,11 @@ off. The routing session's script was run once on a small scratch design
 of about 5,100 cells with eight buffers added and their nets released by
 the incremental global route: it routed them, passed its checks, put the
 fillers back and wrote the database in 2 minutes.
+
+Not run
+-------
+
+``make signoff`` was not run as one command. Its parts were run one by
+one on this database: the whole sign-off with ``--record``, then ``make
+views`` and ``make check-views`` on a copy of that run's parasitics, and
+the project's scripts. The routed ECO was not run to the end (above).
