@@ -343,6 +343,18 @@ lines, their sets and their order from these matrices, splits passes by
 the rules above, and emits the pass record. It stalls locally while it
 sends a split quad's passes.
 
+The line of each of the 32 candidates (its pixel's level start plus its
+x, y and z brick offsets) is summed from the quad register into a
+candidate line register of 32 x 34 bits. That register reloads every
+cycle, and the quad register changes only when a quad is taken, so the
+lines reach it at the same edge as the quad's first pass reaches the pass
+register. A slot line is then a one-hot AND-OR select of the candidate
+lines, where run 09 formed it in the last cycle as a selected start plus
+a selected offset through a 34-bit adder (20 cell levels, -65.2 ps at SS).
+The select is exact because a valid pass gives each slot one candidate
+or none; the assertion ``slot_one_candidate`` checks that in every bench
+run.
+
 Tag (vtu_tag)
 ~~~~~~~~~~~~~
 
@@ -367,6 +379,14 @@ is set. Each looked-up slot adds 1 to the hit or the miss counter.
 After a core reset, and for a CTRL invalidate once the unit is empty, a
 walk writes every entry of the four tag macros invalid in 64 cycles and
 clears the LRU bits.
+
+The tag unit's ready leaves out ``walk_start``. ``vtu_regs`` raises it
+only once no quad is in flight and takes none until the walk has ended,
+so no pass is offered while it is high; the assertion
+``no_pass_at_walk_start`` checks that in every bench run. On run 09 the
+term put ``vtu_regs``'s state on the ready path from the tag unit through
+the coalescer into the address unit's output register (127 endpoints,
+-25.6 ps at SS).
 
 Queue (vtu_queue)
 ~~~~~~~~~~~~~~~~~

@@ -119,6 +119,17 @@ the state before the edge, or with the fill buffer kept over a core
 reset, fail the bench with wrong colours (and one watchdog stall), also
 with the two modules' assertions taken out.
 
+Two assertions guard the run 10 RTL changes. ``slot_one_candidate``
+(``vtu_coalesce``) checks that each slot of a valid pass selects one
+candidate line or none, and none exactly when the slot is empty, which
+the slot lines' select relies on. ``no_pass_at_walk_start``
+(``vtu_tag``) checks that no pass is offered while ``walk_start`` is
+high, which lets the tag unit's ready leave it out. Both held in all
+eight bench tests. A copy that demanded exactly one candidate for every
+slot failed ``resets`` and ``random``, and one that forbade
+``walk_start`` altogether failed ``regs``, so both are evaluated and
+both see the cases they guard.
+
 The largest file (``random``) holds about 1,900 commands, far below the
 bench's command memory of 131,072 words.
 
@@ -246,7 +257,8 @@ Mutants
 
 The mutant check (``signoff run signoff/vtu.toml --only mutants``) passes
 its bars. The draw of run 06's RTL left the five survivors in the table
-below. On run 07's RTL it catches 28 of 30 and 19 of 20, and the three
+below. On run 07's RTL, and again on run 10's, it catches 28 of 30 and
+19 of 20, and the three
 survivors, numbered 12, 21 and 103 in that draw, are the mutants 12, 19
 and 102 of the table; 104 and 105 were not drawn. None of them changes an
 output port in any cycle, so the bench cannot catch them, and we keep the

@@ -29,11 +29,13 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
 # than the block alone, so hold is repaired to 15 ps. On run 06, sign-off's
 # extracted setup slack lay below the global-route estimate by a median of
 # 8 ps and by 24 ps or more on a tenth of 4,143 endpoints, and by 47 to 88
-# ps on high-fanout nets, whose wires the estimate undercounts. Setup is
-# therefore repaired to 25 ps, and slew and capacitance to 20% inside the
-# limits.
+# ps on high-fanout nets, whose wires the estimate undercounts. On run 09,
+# repaired to 25 ps, the coalescer's select paths lost 55 ps and its first
+# stage's endpoints, fed from the address unit's output register, came out
+# at -6.0 ps. Setup is therefore repaired to 40 ps, and slew and capacitance
+# to 20% inside the limits.
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 25
+export SETUP_SLACK_MARGIN = 40
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export TNS_END_PERCENT = 100

@@ -11,6 +11,15 @@ set_propagated_clock [all_clocks]
 # clock, so the shift mode gets its hold repair too.
 unset_case_analysis [get_ports {scan_mode scan_en}]
 
+# Scan inputs
+# Sign-off times each corner alone, and its port budgets' reference register
+# is then the one nearest that corner's mean; with both corners loaded here
+# it is another. On run 09 the scan inputs came out of routing with 3.6 ps
+# of hold missing at FF, and the other input ports 9 ps under the flow's
+# margin. The scan inputs, sixteen paths, are repaired here against a
+# minimum input delay 15 ps earlier than the SDC's.
+set_input_delay {*}[at_mean_arrival clk_core] -min -15 [get_ports {scan_in[*]}]
+
 # Gated branches in line, then the SRAMs a little before them
 source $::env(VTU_FLOW_DIR)/cts_branches.tcl
 source $::env(VTU_FLOW_DIR)/cts_sram.tcl

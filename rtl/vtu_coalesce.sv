@@ -3,6 +3,8 @@
 // second stage ranks the lines of the current pass and checks that the rest of the quad fits, and when
 // it does not, it spends one cycle cutting the pass short. The third stage builds the slot lines and the
 // row from the pass register and the quad register, which holds the quad until its last pass has left.
+// The 32 candidate lines are summed from the quad register into a register of their own in the second
+// stage's cycle, so the third stage only selects them.
 module vtu_coalesce (
   input  logic         clk,
   input  logic         rst_n,
@@ -251,7 +253,6 @@ module vtu_coalesce (
 
   // Pass register
   logic [7:0][7:0]  pass_unit_mask;
-  logic [7:0][7:0]  pass_select_base;
   logic [7:0][7:0]  pass_select_x;
   logic [7:0][7:0]  pass_select_y;
   logic [7:0][7:0]  pass_select_z;
@@ -284,11 +285,39 @@ module vtu_coalesce (
     pass_first_odd <= split_first_odd;
   end
 
-  // Second copy of the z select, which picks the starts of the slot lines. Each copy then loads about
-  // 30 inputs instead of 60.
-  (* keep *)
+  // Candidate lines: each candidate's start plus its x, y and z brick offsets. The register reloads
+  // every cycle from the quad register, which changes only on a take. The first pass of a quad reaches
+  // the pass register at the same edge as the quad's lines reach this one, and every later pass finds
+  // them unchanged.
+  logic [31:0][33:0] quad_line;
+
   always_ff @(posedge clk) begin
-    pass_select_base <= split_select_z;
+    for (int c = 0; c < 32; c++) begin
+      quad_line[c] <= quad_line_start[c/8]
+                      + 34'(29'(quad_offset_x[2*(c/8) + c%2])
+                            | 29'(quad_offset_y[2*(c/8) + (c/2)%2])
+                            | quad_offset_z[2*(c/8) + (c/4)%2]);
+    end
+  end
+
+  // The slot lines select one candidate a slot. A valid pass gives each slot one candidate or none, and
+  // a slot is valid exactly when it has one.
+  logic [7:0][31:0] pass_slot_candidates;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      for (int c = 0; c < 32; c++) begin
+        pass_slot_candidates[j][c] = pass_select_x[j][2*(c/8) + c%2]
+                                     & pass_select_y[j][2*(c/8) + (c/2)%2]
+                                     & pass_select_z[j][2*(c/8) + (c/4)%2];
+      end
+    end
+  end
+
+  for (genvar j = 0; j < 8; j++) begin : g_slot_check
+    slot_one_candidate : assert property (@(posedge clk) disable iff (!rst_n)
+      !pass_valid || ($onehot0(pass_slot_candidates[j])
+                      && ((|pass_slot_candidates[j]) == (|pass_select_z[j]))));
   end
 
   // Pass record
@@ -300,7 +329,7 @@ module vtu_coalesce (
 
   vtu_coalesce_pass u_pass (
     .unit_mask    (pass_unit_mask),
-    .select_base  (pass_select_base),
+    .candidate_line (quad_line),
     .select_x     (pass_select_x),
     .select_y     (pass_select_y),
     .select_z     (pass_select_z),
@@ -313,10 +342,6 @@ module vtu_coalesce (
     .pass_start  (quad_start),
     .window      (window),
     .mask        (quad_mask),
-    .start       (quad_line_start),
-    .offset_x    (quad_offset_x),
-    .offset_y    (quad_offset_y),
-    .offset_z    (quad_offset_z),
     .row_swap    (quad_row_swap),
     .frac        (quad_frac),
     .tap_codes   (quad_tap_codes),

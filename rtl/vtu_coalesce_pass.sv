@@ -1,9 +1,10 @@
 // Coalescer third stage: slot lines, slot lookup numbers and the pending-quad row. The quad state is
 // unchanged while its pass waits in the pass register, so the pass codes are taken from it here instead
-// of being registered with the pass.
+// of being registered with the pass. The line of each of the 32 candidates comes summed from the
+// candidate line register, so a slot line is only a select.
 module vtu_coalesce_pass (
   input  logic [7:0][7:0]   unit_mask,
-  input  logic [7:0][7:0]   select_base,
+  input  logic [31:0][33:0] candidate_line,
   input  logic [7:0][7:0]   select_x,
   input  logic [7:0][7:0]   select_y,
   input  logic [7:0][7:0]   select_z,
@@ -16,10 +17,6 @@ module vtu_coalesce_pass (
   input  logic [2:0]        pass_start,
   input  logic [7:0]        window,
   input  logic [3:0]        mask,
-  input  logic [3:0][33:0]  start,
-  input  logic [7:0][8:0]   offset_x,
-  input  logic [7:0][18:0]  offset_y,
-  input  logic [7:0][28:0]  offset_z,
   input  logic [15:0]       row_swap,
   input  logic [3:0][23:0]  frac,
   input  logic [3:0][7:0]   tap_codes,
@@ -31,27 +28,7 @@ module vtu_coalesce_pass (
   output logic [253:0]      row
 );
 
-  // Kogge-Stone sum. Written out as a prefix tree it maps about 50 ps faster than the adder Yosys
-  // builds from a plain + at this width.
-  function automatic logic [33:0] line_sum(input logic [33:0] a, input logic [33:0] b);
-    logic [33:0] generate_bits;
-    logic [33:0] propagate_bits;
-    logic [33:0] carry_generate;
-    logic [33:0] carry_propagate;
-    generate_bits = a & b;
-    propagate_bits = a ^ b;
-    carry_generate = generate_bits;
-    carry_propagate = propagate_bits;
-    for (int span = 1; span < 34; span = span * 2) begin
-      for (int i = 33; i >= span; i--) begin
-        carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i-span]);
-        carry_propagate[i] = carry_propagate[i] & carry_propagate[i-span];
-      end
-    end
-    return propagate_bits ^ {carry_generate[32:0], 1'b0};
-  endfunction
-
-  // Candidate of each slot, for the lookup numbers
+  // Candidate of each slot. A slot of a valid pass has one candidate or none.
   logic [31:0][7:0] hit;
 
   always_comb begin
@@ -64,26 +41,16 @@ module vtu_coalesce_pass (
     end
   end
 
-  // Slot lines. The starts are picked with a copy of the z select, so the offset selects carry only
-  // the offset muxes.
+  // Slot lines
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      logic [33:0] base;
-      logic [28:0] offset;
-      slot_valid[j] = |select_base[j];
-
-      base = '0;
-      offset = '0;
-      for (int p = 0; p < 4; p++) begin
-        base = base | (start[p] & {34{select_base[j][2*p] | select_base[j][2*p+1]}});
+      logic [33:0] line;
+      slot_valid[j] = |select_z[j];
+      line = '0;
+      for (int c = 0; c < 32; c++) begin
+        line = line | (candidate_line[c] & {34{hit[c][j]}});
       end
-      for (int k = 0; k < 8; k++) begin
-        offset = offset
-                 | 29'(offset_x[k] & {9{select_x[j][k]}})
-                 | 29'(offset_y[k] & {19{select_y[j][k]}})
-                 | (offset_z[k] & {29{select_z[j][k]}});
-      end
-      slot_line[34*j +: 34] = line_sum(base, 34'(offset));
+      slot_line[34*j +: 34] = line;
     end
   end
 

@@ -139,7 +139,13 @@ module vtu_tag (
   assign miss_room = miss_claimed < (MISS_POINTER + 2)'(MISS_DEPTH);
 
   // A pending tag write holds off a new pass for one cycle, so the first lookup never meets a busy macro.
-  assign in_ready = ~walk_busy & ~walk_start & q_ready & ~pass_more & ~|write_pending & miss_room;
+  // The register port raises walk_start only once no quad is in flight, and accepts none until the walk
+  // has ended, so no pass is offered while walk_start is high (checked below). in_ready therefore leaves
+  // walk_start out, which keeps the register port's state off the ready path into the coalescer and the
+  // address unit.
+  assign in_ready = ~walk_busy & q_ready & ~pass_more & ~|write_pending & miss_room;
+
+  no_pass_at_walk_start : assert property (@(posedge clk) disable iff (!rst_n) !(walk_start && in_valid));
 
   assign accept = in_valid & in_ready;
 
