@@ -257,6 +257,9 @@ File                Contents
 
 The LEF and the two Liberty files are committed under ``views/``, from run
 09, and sign-off's ``rebuilt`` check compares them with every new build.
+Run 09 was built from the RTL before commit 4d07fe0, which changed the
+coalescer and the tag unit's ready but no port, so its pins and outline
+still hold while its timing arcs wait for the next signed-off database.
 A new final database therefore needs ``make views`` and the three files
 copied into ``views/`` before its sign-off run. The GDS, netlist and SPEF
 are built, not committed.

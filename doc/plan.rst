@@ -563,6 +563,13 @@ pairs over its full height, and the tag macros have their own grid with
 M5 straps at 1.8 um and M6 straps at 2.7 um in place of the core straps
 (runs/07_grid.rst). Signals use M2 to M7.
 
+Global routing reserves a quarter of the tracks of M2 to M7, the
+platform's value, which ORFS sets in the floorplan step that the
+project's own replaces; up to run 10 it reserved none. With the reserve,
+the band under the bank row, through which every wire between the
+pockets of logic among the banks passes and where the coalescer lies,
+no longer fits without detours (runs/11_routability.rst).
+
 The clock tree starts at one BUFx16f next to the ``clk_core`` pin, whose
 short trunk feeds the four root gates and the free-running registers.
 Each root gate is an ICGx4 cell placed at the centre of its flops, and
@@ -576,11 +583,12 @@ setup. In run 07 this put the gated flops at 368 to 382 ps at SS
 with 5% OCV on each side and no common path, every 100 ps of insertion
 costs a port path 10 ps.
 
-The back end repairs setup to 25 ps and slew and capacitance to 20% inside
+The back end repairs setup to 40 ps and slew and capacitance to 20% inside
 their limits. On run 06, sign-off's extracted setup slack lay below the
 global-route estimate by a median of 8 ps and by 24 ps or more on a tenth
 of the endpoints, and the extracted slew was 1.15 times the estimate at
-the median on the pins that broke the limit. Hold is repaired to 15 ps,
+the median on the pins that broke the limit. On run 09, repaired to 25
+ps, the coalescer's select paths lost 55 ps to extraction. Hold is repaired to 15 ps,
 since a block timed flat inside the top reads hold a few picoseconds
 worse than alone.
 

@@ -18,6 +18,7 @@ Run  Commit        Stage reached    WNS (ps)    TNS (ns)    Hold  Overflow  DRC 
 07   9928ae8       global route     -36.6       -0.119      +12   0         --   26,635 (59%)    07_closure, 07_grid
 08   abd094c       global route     -10.0       -0.015      -1.6  0         --   26,536 (59%)    07_closure
 09   ed8a735       GDS, sign-off    -65.2       -1.596      -3.6  0         0    26,536 (59%)    09_routed
+10   4d07fe0       global route     +12.9       0           +10.5 0         --   --              10_slot_lines
 ===  ============  ===============  ==========  ==========  ====  ========  ===  ==============  =====================
 
 Run 02 is the synthesis with ``LANES = 1`` that decided the lane count.
@@ -33,3 +34,5 @@ route routed, with the same RTL and flow. The slack of runs 07 and 08 is
 ``make mode-timing``'s on the global-route estimate, one corner a session,
 and their hold is the worst of both modes. The
 other rows are the flow's own figures.
+Run 10's detailed routing was stopped in its fifth pass with 24,117
+violations left and wrote no database (``10_slot_lines``).

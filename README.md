@@ -24,6 +24,16 @@ at FF on one scan input path. Every other sign-off check passes, among
 them slew, clock-pin slew, static IR drop and the RTL comparison, which
 failed on run 06. Both open items are listed in `signoff/pending`.
 
+The RTL has changed since run 09 (commit 4d07fe0, `runs/10_slot_lines.rst`):
+the coalescer's slot lines select candidate lines summed a cycle earlier,
+and the tag unit's ready no longer carries `walk_start`. On that RTL run 10
+met setup at global route (+12.9 ps, one corner a session), but its
+detailed routing did not converge, and no routed database of the present
+RTL exists. Runs 11 to 15 (`runs/11_routability.rst`) found why: the
+project's floorplan stage replaces the ORFS step that sets the platform's
+routing reserve, so global routing has counted every track as free since
+the first run. The table below is run 09's unless a row says otherwise.
+
 ## Targets
 
 | Target | Limit | Measured | Run |
@@ -38,7 +48,7 @@ failed on run 06. Both open items are listed in `signoff/pending`.
 | Port budgets (365 ps shader, 500 ps L2, 2 ns register port) | in the SDC from the mean clock arrival | sign-off's `sdc`, `constrained` and `exceptions` checks pass; worst port slack by interface in `doc/integration.rst` | run 09 |
 | Skew at the port registers | within 5% of the period or 30 ps of the mean | 35.0 ps at SS over the 1,165 `clk_core` port registers (at most 45.5), 2.7 ps over the 77 of `clk_cfg` | run 09 |
 | SLVT share | at most 35% of cells | 12.7% | run 09, `make check` |
-| Utilization at the start, core shape | 54%, 1.3 wide to 1 tall | 54.5%, aspect 1.300; 58.6% placed at the end | run 09, `make check` |
+| Utilization at the start, core shape | 54%, 1.3 wide to 1 tall | 54.5%, aspect 1.300; 58.6% placed at the end (run 09). The outline is fixed at the RTL freeze's 54%, and the present RTL fills 57.3% of it at synthesis | run 09 and run 10, `make check` |
 | Staging file's placed box | at most a fifth of the core | 12.3% of the core | run 09, `make check` |
 | Pins | shader west, L2 north, the rest south | met | run 09, `make check` |
 | Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, power pins on M9; sign-off's `routing` check passes | run 09 |
@@ -96,13 +106,22 @@ Open (each sign-off item with its figure in `signoff/pending`):
 
 - Setup at SS, -65.2 ps on run 09. The 31 worst endpoints are inside the
   coalescer, where 20 levels of SLVT logic run from `pass_select_base` to
-  `out_slot_line`; that class needs the RTL. The 127 paths from `u_regs`
+  `out_slot_line`; commit 4d07fe0 changes that RTL, and run 10 met setup
+  at global route on it, but no routed run of it exists yet. The 127 paths from `u_regs`
   into `u_addr` miss by up to 25.6 ps. Their launching register is
   clocked 67 ps after the capturing flop, from the spread inside the
   branches rather than from the branches' line-up. Extraction cost these paths up to
   55 ps against run 08's global-route estimate, more than the flow's
   25 ps repair margin.
-- Hold at FF, -3.6 ps on one scan input path on run 09.
+- Hold at FF, -3.6 ps on one scan input path on run 09. The flow now
+  repairs the scan inputs' hold against an earlier minimum input delay
+  (commit 4d07fe0); not yet shown on a routed run.
+- Routability of the present RTL. Run 10's detailed routing stalled at
+  24,117 violations after five passes, in the band under the bank row
+  where the coalescer's candidate lines lie. The flow's global routing
+  reserved no track capacity (see above); runs 11 to 15 try reserves and
+  routability-driven placement, judged at global route
+  (`runs/11_routability.rst`), and none has been routed yet.
 - `make eco` now runs in four sessions (functional repair at SS and FF,
   then hold at FF alone in each mode, then routing). Its three repair
   sessions ran on run 09's database (`runs/09_routed.rst`), but its
@@ -114,6 +133,9 @@ Open (each sign-off item with its figure in `signoff/pending`):
   runs/04_clock_gates.rst), and hold repair adds some 12,400 buffers,
   most of them on scan paths.
 - Release 1.0 waits for SIGNOFF PASS.
+- The committed views (`views/`) come from run 09, built from the RTL
+  before commit 4d07fe0; no port changed, but their timing arcs wait for
+  the next signed-off database.
 
 Noted:
 
