@@ -119,11 +119,8 @@ Conclusion
 
 The RTL change removed the coalescer's and ``u_regs``'s setup classes at
 global route (+12.9 ps one corner at a time, +32.1 ps in the flow), but
-the candidate lines' wiring leaves the placement unroutable as it is
-spread now. Global placement ran at a target density of 0.60, barely
-above the 57% that the netlist fills, so the placer had no room to
-spread the crowded logic, and the global router saw M2 to M4 with a
-quarter of their capacity reserved, which it filled without overflow
-while the detailed router could not. Run 11 takes both on: routability-
-driven placement with room to inflate, and more of M2 and M3 reserved
-at global routing.
+the placement that the flow gives it does not route. Global placement ran
+at a target density of 0.60, barely above the 57% that the netlist fills,
+so the placer spread every region alike, and global routing counted every
+track of M2 to M7 as free, so its "overflow 0" did not show that the band
+was full. Runs 11 to 15 (``11_routability``) take that up.

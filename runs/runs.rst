@@ -6,20 +6,23 @@ corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps uncertainty, at 909 ps,
 on estimated wires and ideal clocks until a clock tree exists. Area is
 placed standard cells plus 7,525 um2 of macros.
 
-===  ============  ===============  ==========  ==========  ====  ========  ===  ==============  =====================
-Run  Commit        Stage reached    WNS (ps)    TNS (ns)    Hold  Overflow  DRC  Area (um2)      Record
-===  ============  ===============  ==========  ==========  ====  ========  ===  ==============  =====================
-01   cb6e84a       detail place     -258.5      -209.1      --    --        --   25,014 (57%)    01_first_placement
-02   f645450       synthesis        --          --          --    --        --   20,041          02_lane_count
-03   7c63c47       detail place     -6.6        -0.057      --    --        --   23,190 (55%)    03_placement_repair
-04   548b29f       clock tree       -449        -47.6       -154  --        --   22,809 (54%)    04_clock_gates
-05   478351d       global route     -16.3       -0.083      -23   0         --   26,233 (58%)    05_first_route
-06   a4a795a       GDS, sign-off    -103.4      -12.5       -21   0         0    26,216 (58%)    06_routed
-07   9928ae8       global route     -36.6       -0.119      +12   0         --   26,635 (59%)    07_closure, 07_grid
-08   abd094c       global route     -10.0       -0.015      -1.6  0         --   26,536 (59%)    07_closure
-09   ed8a735       GDS, sign-off    -65.2       -1.596      -3.6  0         0    26,536 (59%)    09_routed
-10   4d07fe0       global route     +12.9       0           +10.5 0         --   --              10_slot_lines
-===  ============  ===============  ==========  ==========  ====  ========  ===  ==============  =====================
+===  ============  ===============  ==========  ==========  ======  ========  ===  ==============  =====================
+Run  Commit        Stage reached    WNS (ps)    TNS (ns)    Hold    Overflow  DRC  Area (um2)      Record
+===  ============  ===============  ==========  ==========  ======  ========  ===  ==============  =====================
+01   cb6e84a       detail place     -258.5      -209.1      --      --        --   25,014 (57%)    01_first_placement
+02   f645450       synthesis        --          --          --      --        --   20,041          02_lane_count
+03   7c63c47       detail place     -6.6        -0.057      --      --        --   23,190 (55%)    03_placement_repair
+04   548b29f       clock tree       -449        -47.6       -154    --        --   22,809 (54%)    04_clock_gates
+05   478351d       global route     -16.3       -0.083      -23     0         --   26,233 (58%)    05_first_route
+06   a4a795a       GDS, sign-off    -103.4      -12.5       -21     0         0    26,216 (58%)    06_routed
+07   9928ae8       global route     -36.6       -0.119      +12     0         --   26,635 (59%)    07_closure, 07_grid
+08   abd094c       global route     -10.0       -0.015      -1.6    0         --   26,536 (59%)    07_closure
+09   ed8a735       GDS, sign-off    -65.2       -1.596      -3.6    0         0    26,536 (59%)    09_routed
+10   4d07fe0       global route     +12.9       0           +10.5   0         --   --              10_slot_lines
+11   4d07fe0*      global route     stopped     --          --      0         --   --              11_routability
+12   4d07fe0*      global route     -14.3       -0.387      -25.5   0         --   --              11_routability
+15   8928085       global route     -2.4        -0.003      -11.4   0         --   --              11_routability
+===  ============  ===============  ==========  ==========  ======  ========  ===  ==============  =====================
 
 Run 02 is the synthesis with ``LANES = 1`` that decided the lane count.
 Run 04's figures are before the post-tree repair, which was stopped, and
@@ -36,3 +39,11 @@ and their hold is the worst of both modes. The
 other rows are the flow's own figures.
 Run 10's detailed routing was stopped in its fifth pass with 24,117
 violations left and wrote no database (``10_slot_lines``).
+Runs 11 and 12 are commit 4d07fe0 with the placement and routing changes
+that ``11_routability`` lists, and their slack is the flow's at both
+corners after the global-route stage's repair, with a 40 ps margin. Run 15
+is run 10's tree database routed globally by commit 8928085's flow, its
+slack likewise the flow's. The hold of runs 12 and 15 is where their hold
+repair stalled; run 12 was stopped there, and run 15's stage had not
+ended when its row was written. Run 13 repeated run 12 and run 14 had not
+finished global routing when the record was written; neither has a row.

@@ -32,7 +32,11 @@ detailed routing did not converge, and no routed database of the present
 RTL exists. Runs 11 to 15 (`runs/11_routability.rst`) found why: the
 project's floorplan stage replaces the ORFS step that sets the platform's
 routing reserve, so global routing has counted every track as free since
-the first run. The table below is run 09's unless a row says otherwise.
+the first run. The flow now sets it (commit 8928085); with it, the band
+under the bank row no longer fits the present RTL's wires without
+detours, which cost setup and stall hold repair, so the placement or the
+RTL must change before the next routed run. The table below is run 09's
+unless a row says otherwise.
 
 ## Targets
 
@@ -152,7 +156,7 @@ Noted:
 | `model/` | reference model, vector generator, model tests, Murphi protocol models |
 | `tests/cases/` | vectors written by `model/gen_vectors.py` |
 | `flow/` | ORFS settings, the project's OpenROAD stages and ORFS hooks; `flow/constraints/` holds the SDC of each mode |
-| `scripts/` | floorplan and scan check, scan shift, four-state, idle power, power report, view checks, mode timing, layout picture |
+| `scripts/` | floorplan and scan check, scan shift, four-state, idle power, power report, view checks, mode timing, layout picture, cell and route-guide density maps |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review, test plan |
 | `runs/` | run table, run records and the layout pictures |
