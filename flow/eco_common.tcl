@@ -107,6 +107,21 @@ proc eco_init_placer {} {
   foreach inst $held { $inst setPlacementStatus PLACED }
 }
 
+# Bounded hold repair
+# The hold loop can go on adding a buffer an iteration without changing the
+# slack (flow/grt_pre.tcl), so it is bounded by its iterations and by half a
+# percent of the instances as buffers. Reaching the buffer bound is an error
+# (RSZ-0060), caught here; the buffers inserted until then stay, and
+# eco_mend_hold takes the pins that are left.
+proc eco_repair_hold {} {
+  if {[catch {repair_timing -hold -hold_margin 15 -max_iterations 400 -max_buffer_percent 0.5 -verbose} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "eco: hold repair stopped at its buffer bound: $message"
+  }
+}
+
 # Hold misses that the repair left
 # repair_timing can stop short at a few pins (RSZ-0064, the bank write
 # enables in run 06), so each pin still below 0 ps gets a buffer of its own

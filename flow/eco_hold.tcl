@@ -25,7 +25,7 @@ eco_snapshot
 
 eco_init_placer
 global_route -start_incremental
-repair_timing -hold -hold_margin 15 -verbose
+eco_repair_hold
 eco_mend_hold eco_${tag}_[string map {vtu_ {}} $mode]_hold
 report_misses "$mode $tag repaired"
 
