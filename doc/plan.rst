@@ -590,7 +590,10 @@ of the endpoints, and the extracted slew was 1.15 times the estimate at
 the median on the pins that broke the limit. On run 09, repaired to 25
 ps, the coalescer's select paths lost 55 ps to extraction. Hold is repaired to 15 ps,
 since a block timed flat inside the top reads hold a few picoseconds
-worse than alone.
+worse than alone. After global routing and in the ECO, hold repair stops
+at half a percent of the instances added as buffers: on run 15 it went on
+adding a buffer an iteration without changing the slack, and the routed
+ECO repairs what it leaves (runs/16_routed.rst).
 
 Lane count
 ~~~~~~~~~~

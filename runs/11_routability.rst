@@ -150,8 +150,8 @@ ten or more extra iterations to clear the overflow, and detours took
 setup from -54.6 to -183.4 ps before repair; the repair brought the
 worst to -2.4 ps, 34.5 ps below run 10's +32.1 ps. Its hold repair then
 found 1,803 endpoints and stalled at -11.4 ps on ``u_data.read_done[3]``'s scan
-input: the total hold slack stayed at -56.7 ps from the 340th to the
-730th iteration while 1,086 buffers went in. Run 10's hold repair, on the
+input: the total hold slack stayed at -56.7 ps from the 230th
+iteration on, while the buffers went from 495 to 1,086 by the 730th. Run 10's hold repair, on the
 same tree without detours, finished. The stage had not ended when this
 record was written, so run 15 has no global-route database yet.
 

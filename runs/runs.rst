@@ -22,6 +22,7 @@ Run  Commit        Stage reached    WNS (ps)    TNS (ns)    Hold    Overflow  DR
 11   4d07fe0*      global route     stopped     --          --      0         --   --              11_routability
 12   4d07fe0*      global route     -14.3       -0.387      -25.5   0         --   --              11_routability
 15   8928085       global route     -2.4        -0.003      -11.4   0         --   --              11_routability
+16   d3be4f8       detail route     -2.4        -0.003      -11.4   0         --   --              16_routed
 ===  ============  ===============  ==========  ==========  ======  ========  ===  ==============  =====================
 
 Run 02 is the synthesis with ``LANES = 1`` that decided the lane count.
@@ -47,3 +48,6 @@ slack likewise the flow's. The hold of runs 12 and 15 is where their hold
 repair stalled; run 12 was stopped there, and run 15's stage had not
 ended when its row was written. Run 13 repeated run 12 and run 14 had not
 finished global routing when the record was written; neither has a row.
+Run 16 is run 15 with the global-route stage's hold repair bounded
+(commit d3be4f8); its slack and hold are the flow's after that stage, and
+its detailed routing was stopped unfinished (``16_routed``).

@@ -34,9 +34,13 @@ project's floorplan stage replaces the ORFS step that sets the platform's
 routing reserve, so global routing has counted every track as free since
 the first run. The flow now sets it (commit 8928085); with it, the band
 under the bank row no longer fits the present RTL's wires without
-detours, which cost setup and stall hold repair, so the placement or the
-RTL must change before the next routed run. The table below is run 09's
-unless a row says otherwise.
+detours, which cost setup (-2.4 ps after the global-route stage's repair,
+against +32.1 ps without the reserve) and stalled its hold repair, now
+bounded (commit d3be4f8). Run 16 (`runs/16_routed.rst`) routes that
+global route in detail: its violations fell as run 09's did (60,827 after
+the first pass, 13,697 after the second), but it was stopped before the
+router finished, so no routed database of the present RTL exists yet.
+The table below is run 09's unless a row says otherwise.
 
 ## Targets
 
@@ -125,12 +129,15 @@ Open (each sign-off item with its figure in `signoff/pending`):
   where the coalescer's candidate lines lie. The flow's global routing
   reserved no track capacity (see above); runs 11 to 15 try reserves and
   routability-driven placement, judged at global route
-  (`runs/11_routability.rst`), and none has been routed yet.
+  (`runs/11_routability.rst`). Run 16, the platform's reserve on run 10's
+  tree, follows run 09's course in detailed routing but was stopped
+  before it ended (`runs/16_routed.rst`).
 - `make eco` now runs in four sessions (functional repair at SS and FF,
   then hold at FF alone in each mode, then routing). Its three repair
   sessions ran on run 09's database (`runs/09_routed.rst`), but its
   routing session has not been run, so no ECO has been routed or signed
-  off.
+  off. Its hold repairs are now bounded as after global routing (commit
+  d3be4f8) and have not run since.
 - The Liberty views carry no OCV derate, so input setup and hold read
   better than sign-off's (`doc/integration.rst`).
 - The block is well over the cell estimate (runs/02_lane_count.rst,
