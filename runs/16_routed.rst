@@ -90,48 +90,176 @@ Detailed routing
 
 ORFS's detailed router on 10 threads (``make route``), its violations
 after each pass against runs 09 and 10 (``runs/10_slot_lines.rst``),
-from ``build/vtu/logs/5_2_route.tmp.log``:
+from ``build/vtu/logs/5_2_route.log``. A first attempt was stopped in its
+fourth pass so that the previous record could be written; the route
+below was started again from the same global-route database, and its
+first three passes gave the same counts.
 
-=====  ==========  ==========  ==========
-Pass   Run 09      Run 10      Run 16
-=====  ==========  ==========  ==========
-1      64,306      97,605      60,827
-2      13,771      42,319      13,697
-3      10,296      41,072      12,009
-=====  ==========  ==========  ==========
+=====  ==========  ==========  ==========  ==============
+Pass   Run 09      Run 10      Run 16      Run 16 minutes
+=====  ==========  ==========  ==========  ==============
+1      64,306      97,605      60,827      51.6
+2      13,771      42,319      13,697      60.4
+3      10,296      41,072      12,009      43.6
+4      --          stopped     1,114       22.5
+5      --          --          200         5.0
+10     174         --          0           --
+=====  ==========  ==========  ==========  ==============
 
-The passes took 45, 66 and 46 minutes, with the router at 47.8 GB at
-its peak, at the edge of the machine's 47 GB of memory and
-into swap. Run 16 follows close to run 09's course, which reached no violations
-after 26 passes, where run 10, on the same netlist without the reserve,
-kept two thirds of its first pass's violations after its second.
+Run 16's passes 6 to 9 left 46, 11, 6 and 6 violations, and the tenth
+none. The router took 3 hours 17 minutes with pin access, with a peak
+of 47.6 GB (16 GB of swap were on, and nothing else ran), against run
+09's 26 passes in 2 hours 34 minutes. Routed wire is 1,176,860 um: 225,497
+on M2, 386,890 on M3, 261,437 on M4, 148,965 on M5, 120,171 on M6 and
+33,898 on M7. Fill, the final report and the GDS merge (``make gds``)
+took 12 minutes more. The layout picture ``runs/images/vtu_routed.png``
+is now this database's (``make image``).
 
-The run was stopped in its fourth pass, at 12,009 violations, so that
-this record could be written within the session; it wrote no routed
-database. Its global-route database (``build/vtu/5_1_grt.odb``) is the
-starting point of the next route.
+So the platform's reserve at global route makes the present RTL
+routable, which runs 10 to 15 left open.
+
+Sign-off
+--------
+
+``signoff run signoff/vtu.toml --record -j 6`` on this database
+(``final.odb`` and ``final.gds`` copied from ``6_final``), beside the
+ECO's own extraction. From its printout:
+
+=============  ========  ==============================================
+Check          Result    Figure
+=============  ========  ==============================================
+lock, size,    PASS      as on run 09: placement, design, structure,
+placement ...            grid, bench, coverage, crossings, equiv, lvs,
+                         rtl, power, parasitics, corners, gatesim, ir,
+                         macros, drc and mutants all pass
+slack          OPEN      setup at SS -323.7 ps, 1,592 of 34,446
+                         endpoints, 64.82 ns in all; at TT -107.2 ps,
+                         one endpoint; hold at FF -13.3 ps, 38
+                         endpoints, 0.137 ns in all, in both modes
+electrical     FAIL      slew over 320 ps at 154 pins at SS (worst
+                         552.4 ps at ``_191299_/A``), 86 at TT and 115
+                         at FF, in both modes
+rebuilt        ERROR     no ``build/views/vtu.lef``: the views were not
+                         built before this run (``make signoff`` builds
+                         them first)
+=============  ========  ==============================================
+
+``make check PLACED=build/vtu/final.odb`` on the same database passes
+every floorplan and scan target: SLVT 16.0% of cells, the staging file's
+box 12.2% of the core, placed utilization 61.5% (152,829 cells, 20,324
+um2 of cells and 7,525 um2 of macros), 16,738 scan flops on 16 chains of
+1,046 to 1,047. The other project scripts (scan shift, four-state, idle
+power) and the views were not run on it.
+
+Setup at SS by launching and capturing unit, from
+``build/signoff/vtu/timing/func/SS/sta.tsv``:
+
+===========  ===============  ==========  =============
+Endpoints    From             To          Worst (ps)
+===========  ===============  ==========  =============
+53           ``l2_fill_data``  u_l2_fill  -323.7
+1,035        u_queue          u_queue     -193.7
+44           u_coalesce       u_tag       -153.8
+9            u_queue          u_data      -69.4
+163          u_tag            u_coalesce  -55.7
+195          u_tag            u_addr      -47.7
+23           u_coalesce       u_coalesce  -36.0
+2            u_tag            u_shd_in    -30.2
+41           u_queue          u_addr      -29.7
+7            u_addr           u_coalesce  -12.0
+16           u_data           u_stage     -9.6
+4            other            other       -5.3 or better
+===========  ===============  ==========  =============
+
+What the two worst classes show, read from ``setup.rpt`` and
+``max_slew.rpt`` of that folder:
+
+- ``l2_fill_data[11]`` to ``u_l2_fill.fill_line[11]``: after the 500 ps
+  input budget the path takes 615 ps from the pin against 292 ps
+  allowed, 311 ps of it in five hold buffers (``hold28320`` to
+  ``hold28322``, ``hold39062`` and ``hold39063``) and 183 ps in an
+  ``AO21x1`` driving 18 fF. The buffers are there for
+  the same pin's hold at FF; at SS they cost the setup.
+- ``u_queue.head_need[30]`` to ``u_queue.buffer_row[0][*]``: twelve levels
+  reach ``place18624`` (``BUFx12``, 36 loads, 60.8 fF), and its far loads
+  take 248 ps more at the next ``AO221x1`` (``_201709_``, whose ``B2``
+  pin has a slew of 472 ps): the wire, not the logic, takes the time.
+- The worst slew pins end two-pin nets of placement's repair buffers:
+  ``place25509`` (``BUFx2``) drives ``_191299_/A`` 113.1 um away and
+  ``place25501`` (``BUFx3``) drives ``_136772_/A`` 88.7 um away (Manhattan
+  distance between cell origins, from a scratch OpenROAD script that is
+  not committed).
+
+The flow's setup after the global-route stage was -2.4 ps, so the extracted wires on these nets cost
+far more than the global-route estimate did. Where that gap comes from
+(layer assignment, the estimate's resistance, detours around the
+reserve) has not been traced; run 06 lost 57 ps and run 09 about 55 ps
+between the two.
+
+The ECO on the routed database
+------------------------------
+
+``make eco``, started beside the sign-off run. Its extraction
+(``signoff run --only parasitics``) and three repair sessions ran; the
+figures are the resizer's, with the new and changed nets timed without
+wires (EST-0027). From that ECO's logs, ``build/vtu/eco/logs/eco_*.log``,
+which the second ECO below replaced:
+
+==================  =====================  =====================  ==========
+Session             Before                 After                  Hold bufs
+==================  =====================  =====================  ==========
+eco_1, func, SS     setup -324.1 ps, 1,593  setup -52.6 ps, one    765 (bound)
+and FF, 1,163 s     endpoints; hold -13.3   endpoint; hold none;
+                    ps, 38; slew 174 pins   slew 28 pins
+eco_2, func, FF     no miss; 1,042 under    no miss                769 (bound)
+alone, 362 s        the 15 ps margin
+eco_3, shift, FF    no miss; 552 under      no miss                562
+alone, 299 s        the margin
+==================  =====================  =====================  ==========
+
+The one setup miss left after the first session is ``l2_fill_data[11]``
+to ``u_l2_fill.fill_line[11]``, the hold-buffered input path above.
+
+The hold repairs spent most of their buffers on the 15 ps margin; two
+of them stalled, and the third worked on paths that miss setup:
+
+- eco_1 cleared every hold miss within 130 buffers, then raised the
+  worst slack to +8.5 ps by 560 buffers, and spent the last 200 with the
+  worst fixed at +8.5 ps (``u_data.bank_word[155]``'s scan input) until
+  its bound.
+- eco_2 raised the worst from +7.3 to +12.3 ps in 240 buffers, then
+  spent 529 more with it fixed at +12.3 ps (``u_data.quad_open``) until
+  its bound.
+- eco_3, with FF alone loaded, worked first on
+  ``u_l2_fill.fill_line``'s data inputs, the class that missed setup at
+  SS before the first session; a session that loads only FF cannot see
+  what a buffer costs there.
+
+Its routing session waited for the sign-off run to free memory, and was
+stopped before it began: its database carried the stalled buffers.
+
+The ECO's hold margin by session
+--------------------------------
+
+``eco_repair_hold`` now takes the session's margin: 15 ps in the first
+session, which loads SS and FF and so sees the setup that a hold buffer
+costs, and 0 ps in the two FF-only sessions, which repair what sign-off
+at FF would fail and nothing more. The second ECO on run 16 runs with
+that change from the same extraction.
 
 Next
 ----
 
-- Route run 16 again from its global-route database to the end (about
-  three hours on this machine), then ``make gds``, and sign it off as
-  recorded (``signoff run signoff/vtu.toml --record``).
-- Then the routed ECO (``make eco``) for the setup and hold that remain:
-  the flow's global-route figures leave setup at -2.4 ps against a 40 ps
-  margin and hold at -11.4 ps (both corners together) on
-  ``u_data.read_done[3]``'s scan input, with the hold repair stopped at
-  its bound.
-- The stalled hold endpoint: on run 16's global-route database, timed at
-  SS alone with the global-route parasitics in a separate OpenSTA session
-  (not the flow's two corners, so its slacks are not the flow's), the
-  path from ``u_queue.buffer_row[0][235]`` to ``u_data.read_done[3]``'s
-  scan input leaves the queue branch's leaf buffer at 330.9 ps and is
-  captured at 467.7 ps on the data branch's ``clkbuf_leaf_31_clk_data``,
-  whose buffer alone takes 108.2 ps behind ``clkbuf_4_10__f_clk_data``
-  (12 loads, 67.2 fF). At SS the path holds by 68.9 ps; the flow's -11.4 ps
-  is from its two corners together. The tree's long parent-to-load wires
-  have not been examined further: on run 10's tree database the longest,
-  in Manhattan distance between cell origins, measure 108 um
-  (``clkbuf_4_13_0_clk_tagq``) and 91 um (``clkbuf_3_7_0_clk_data``),
-  from a scratch script that is not committed.
+- The ECO's hold sessions: repair at one corner with a margin only for
+  what sign-off would fail, and keep the setup corner loaded where the
+  buffers go on input paths; bound the margin repair so that a stalled
+  endpoint does not spend the buffer bound. Then route the ECO and sign
+  it off.
+- The input path ``l2_fill_data`` to ``u_l2_fill``: the 500 ps budget
+  leaves 290 ps, and hold at FF wants 300 ps of buffers on the same pins.
+  The fill register's clock arrival against the port budget's reference
+  (0.339 ns against 0.384 ns at SS) bears on both; examine that before
+  buffering.
+- The long nets: ``place18624`` and the two-pin nets over 80 um come from
+  repair before the tree; find why the global-route estimate did not
+  see them.

@@ -22,7 +22,7 @@ Run  Commit        Stage reached    WNS (ps)    TNS (ns)    Hold    Overflow  DR
 11   4d07fe0*      global route     stopped     --          --      0         --   --              11_routability
 12   4d07fe0*      global route     -14.3       -0.387      -25.5   0         --   --              11_routability
 15   8928085       global route     -2.4        -0.003      -11.4   0         --   --              11_routability
-16   d3be4f8       detail route     -2.4        -0.003      -11.4   0         --   --              16_routed
+16   d3be4f8       GDS, sign-off    -323.7      -64.82      -13.3   0         0    27,849 (62%)    16_routed
 ===  ============  ===============  ==========  ==========  ======  ========  ===  ==============  =====================
 
 Run 02 is the synthesis with ``LANES = 1`` that decided the lane count.
@@ -49,5 +49,6 @@ repair stalled; run 12 was stopped there, and run 15's stage had not
 ended when its row was written. Run 13 repeated run 12 and run 14 had not
 finished global routing when the record was written; neither has a row.
 Run 16 is run 15 with the global-route stage's hold repair bounded
-(commit d3be4f8); its slack and hold are the flow's after that stage, and
-its detailed routing was stopped unfinished (``16_routed``).
+(commit d3be4f8), routed to GDS; its slack and hold are sign-off's, its
+DRC count the router's, and its area ``make check``'s on the final
+database (``16_routed``).

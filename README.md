@@ -10,36 +10,41 @@ SystemVerilog with a Python reference model, hardened flat in ASAP7 at
 OpenROAD stages to detailed placement and scan stitching, and ORFS's clock
 tree, routing and GDS steps.
 
-![Routed block, run 09](runs/images/vtu_routed.png)
+![Routed block, run 16](runs/images/vtu_routed.png)
 
-The picture is run 09 after detailed routing: data banks along the north
+The picture is run 16 after detailed routing: data banks along the north
 edge in two mirrored pairs, queue and tag macros in the north-west corner,
 the staging file at the centre, the shader port on the west edge and the
 register port, clocks and scan pins on the south edge.
 
-**The block is not signed off.** The last whole `signoff run` is run 09's
-(run 08's global route taken to GDS, recorded). It ends in SIGNOFF OPEN:
+**The block is not signed off.** Two whole `signoff run`s are recorded
+since the RTL freeze. Run 09 (commit ed8a735) ends in SIGNOFF OPEN:
 setup misses at SS by 65.2 ps, inside the coalescer, and hold by 3.6 ps
-at FF on one scan input path. Every other sign-off check passes, among
-them slew, clock-pin slew, static IR drop and the RTL comparison, which
-failed on run 06. Both open items are listed in `signoff/pending`.
+at FF on one scan input path; every other check passes, among them slew,
+clock-pin slew, static IR drop and the RTL comparison, which failed on
+run 06. Run 16 (commit d3be4f8, `runs/16_routed.rst`), the present RTL
+routed, ends in SIGNOFF FAIL: setup at SS -323.7 ps over 1,592
+endpoints, hold at FF -13.3 ps over 38 scan inputs, slew over its limit
+at 154 pins at SS; every check of function, layout, extraction, IR drop
+and the RTL comparison passes. The open items are listed in
+`signoff/pending`.
 
 The RTL has changed since run 09 (commit 4d07fe0, `runs/10_slot_lines.rst`):
 the coalescer's slot lines select candidate lines summed a cycle earlier,
 and the tag unit's ready no longer carries `walk_start`. On that RTL run 10
 met setup at global route (+12.9 ps, one corner a session), but its
-detailed routing did not converge, and no routed database of the present
-RTL exists. Runs 11 to 15 (`runs/11_routability.rst`) found why: the
-project's floorplan stage replaces the ORFS step that sets the platform's
-routing reserve, so global routing has counted every track as free since
-the first run. The flow now sets it (commit 8928085); with it, the band
-under the bank row no longer fits the present RTL's wires without
-detours, which cost setup (-2.4 ps after the global-route stage's repair,
-against +32.1 ps without the reserve) and stalled its hold repair, now
-bounded (commit d3be4f8). Run 16 (`runs/16_routed.rst`) routes that
-global route in detail: its violations fell as run 09's did (60,827 after
-the first pass, 13,697 after the second), but it was stopped before the
-router finished, so no routed database of the present RTL exists yet.
+detailed routing did not converge. Runs 11 to 15
+(`runs/11_routability.rst`) found why: the project's floorplan stage
+replaces the ORFS step that sets the platform's routing reserve, so
+global routing had counted every track as free since the first run. The
+flow now sets it (commit 8928085), and run 16 routed clean in ten passes
+(3 h 17 min). Its extracted wires cost far more than the global-route
+estimate (-2.4 ps there): an input path carries 311 ps of hold buffers
+against a 292 ps allowance, and the queue's selects and some repair
+buffers drive wires of 50 to 113 um. The routed ECO's first session
+brings the resizer's setup figure to one endpoint at -52.6 ps and clears
+hold, but its hold sessions chase their 15 ps margin with stalled
+buffers, and it has not been routed.
 The table below is run 09's unless a row says otherwise.
 
 ## Targets
@@ -49,9 +54,9 @@ The table below is run 09's unless a row says otherwise.
 | Quad interval, sustained all-hit stream | at most 2.0 cycles | 2.00 | sign-off's bench, run 09, commit ed8a735 |
 | All-hit quad latency | at most 28 cycles | 26 | sign-off's bench, run 09 |
 | Die area | at most 47,200 um2 | 47,128 um2 (246.9 x 190.9 um, core 242.6 x 186.6 um, fixed in the floorplan stage) | run 09 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty, 909 ps | WNS at least 0 | -65.2 ps, 163 endpoints, TNS -1.596 ns (31 inside the coalescer, 127 from `u_regs` into `u_addr`, 5 from `u_addr` into `u_coalesce`) | run 09 |
-| Hold at SS, TT and FF, 8 ps uncertainty | not negative | -3.6 ps at FF and -1.2 ps at TT, one endpoint (`scan_in[8]` into a staging flop's SI pin), in both modes | run 09 |
-| Slew and capacitance | Liberty's limits | no pin over; worst slew 313.3 ps against 320 ps at SS | run 09 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty, 909 ps | WNS at least 0 | -65.2 ps, 163 endpoints, TNS -1.596 ns (31 inside the coalescer, 127 from `u_regs` into `u_addr`, 5 from `u_addr` into `u_coalesce`); run 16: -323.7 ps, 1,592 endpoints, TNS -64.82 ns | run 09; run 16, commit d3be4f8 |
+| Hold at SS, TT and FF, 8 ps uncertainty | not negative | -3.6 ps at FF and -1.2 ps at TT, one endpoint (`scan_in[8]` into a staging flop's SI pin), in both modes; run 16: -13.3 ps at FF, 38 scan inputs | run 09; run 16 |
+| Slew and capacitance | Liberty's limits | no pin over; worst slew 313.3 ps against 320 ps at SS; run 16: 154 pins over at SS, worst 552.4 ps | run 09; run 16 |
 | Clock-pin slew | at most 60 ps at TT | 58.5 ps | run 09 |
 | Port budgets (365 ps shader, 500 ps L2, 2 ns register port) | in the SDC from the mean clock arrival | sign-off's `sdc`, `constrained` and `exceptions` checks pass; worst port slack by interface in `doc/integration.rst` | run 09 |
 | Skew at the port registers | within 5% of the period or 30 ps of the mean | 35.0 ps at SS over the 1,165 `clk_core` port registers (at most 45.5), 2.7 ps over the 77 of `clk_cfg` | run 09 |
@@ -96,7 +101,8 @@ Closed:
   placement, staging fence, power grid to M9, placement with setup repair,
   16 scan chains, a designed clock tree (root gates at their branch
   centres, SRAMs tapped one by one), global routing with repair margins,
-  detailed routing, fill and the GDS (run 09).
+  detailed routing, fill and the GDS (run 09). The present RTL routes
+  clean with the platform's routing reserve at global route (run 16).
 - Run 09's whole sign-off passes every check but slack: slew, clock-pin
   slew, static IR drop and the RTL comparison, which failed on run 06,
   now pass (`runs/09_routed.rst`).
@@ -112,32 +118,28 @@ Closed:
 
 Open (each sign-off item with its figure in `signoff/pending`):
 
-- Setup at SS, -65.2 ps on run 09. The 31 worst endpoints are inside the
-  coalescer, where 20 levels of SLVT logic run from `pass_select_base` to
-  `out_slot_line`; commit 4d07fe0 changes that RTL, and run 10 met setup
-  at global route on it, but no routed run of it exists yet. The 127 paths from `u_regs`
-  into `u_addr` miss by up to 25.6 ps. Their launching register is
-  clocked 67 ps after the capturing flop, from the spread inside the
-  branches rather than from the branches' line-up. Extraction cost these paths up to
-  55 ps against run 08's global-route estimate, more than the flow's
-  25 ps repair margin.
-- Hold at FF, -3.6 ps on one scan input path on run 09. The flow now
-  repairs the scan inputs' hold against an earlier minimum input delay
-  (commit 4d07fe0); not yet shown on a routed run.
-- Routability of the present RTL. Run 10's detailed routing stalled at
-  24,117 violations after five passes, in the band under the bank row
-  where the coalescer's candidate lines lie. The flow's global routing
-  reserved no track capacity (see above); runs 11 to 15 try reserves and
-  routability-driven placement, judged at global route
-  (`runs/11_routability.rst`). Run 16, the platform's reserve on run 10's
-  tree, follows run 09's course in detailed routing but was stopped
-  before it ended (`runs/16_routed.rst`).
-- `make eco` now runs in four sessions (functional repair at SS and FF,
-  then hold at FF alone in each mode, then routing). Its three repair
-  sessions ran on run 09's database (`runs/09_routed.rst`), but its
-  routing session has not been run, so no ECO has been routed or signed
-  off. Its hold repairs are now bounded as after global routing (commit
-  d3be4f8) and have not run since.
+- Setup at SS. Best -65.2 ps on run 09, whose 31 worst endpoints lay
+  inside the coalescer (20 levels from `pass_select_base` to
+  `out_slot_line`), the RTL that commit 4d07fe0 changed. On that RTL,
+  run 16 reads -323.7 ps over 1,592 endpoints: an `l2_fill_data` input
+  path with five hold buffers (53 endpoints), the queue's `buffer_row[0]`
+  selects behind a 36-load buffer whose far loads take 248 ps (1,035
+  endpoints), and tag, coalescer and address classes of -30 to -154 ps
+  (`runs/16_routed.rst`). The flow's global-route estimate read -2.4 ps
+  on the same database; the gap has not been traced.
+- Hold at FF. Best -3.6 ps on one scan input path on run 09; run 16
+  reads -13.3 ps over 38 scan inputs.
+- Slew: run 09 passed; run 16 has 154 pins over 320 ps at SS, at the far
+  ends of long nets of placement's repair buffers (up to 113 um).
+- `make eco` runs in four sessions (functional repair at SS and FF, then
+  hold at FF alone in each mode, then routing). On run 16 its first
+  session left one setup endpoint at -52.6 ps in the resizer's figure
+  (new nets timed without wires), no hold miss and 28 slew pins. Its
+  hold repairs chase the 15 ps margin: two of them ran to their buffer
+  bound with the worst slack unmoved for 200 and 529 buffers, and the
+  FF-only sessions buffered the fill inputs, a class that missed setup at
+  SS, which they do not load. Its routing session has never run to its end, so no ECO
+  has been routed or signed off.
 - The Liberty views carry no OCV derate, so input setup and hold read
   better than sign-off's (`doc/integration.rst`).
 - The block is well over the cell estimate (runs/02_lane_count.rst,
