@@ -30,11 +30,12 @@ remove_fillers
 # buffers are then slower than it thinks, and setup gains look better than
 # they are. Slew and capacitance keep 10% in hand for the rerouted wires,
 # and hold keeps the block's 15 ps, in a bounded repair (eco_common.tcl).
+# With SS loaded too, the hold repair sees the setup it would cost.
 eco_init_placer
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-eco_repair_hold
+eco_repair_hold 15
 
 eco_mend_hold eco_hold
 report_misses repaired

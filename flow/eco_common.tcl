@@ -109,12 +109,14 @@ proc eco_init_placer {} {
 
 # Bounded hold repair
 # The hold loop can go on adding a buffer an iteration without changing the
-# slack (flow/grt_pre.tcl), so it is bounded by its iterations and by half a
-# percent of the instances as buffers. Reaching the buffer bound is an error
-# (RSZ-0060), caught here; the buffers inserted until then stay, and
-# eco_mend_hold takes the pins that are left.
-proc eco_repair_hold {} {
-  if {[catch {repair_timing -hold -hold_margin 15 -max_iterations 400 -max_buffer_percent 0.5 -verbose} message]} {
+# slack (flow/grt_pre.tcl). Only the bound of half a percent of the
+# instances as buffers ends it; -max_iterations does not. Reaching the bound
+# is an error (RSZ-0060), caught here; the buffers inserted until then stay,
+# and eco_mend_hold takes the pins that are left. The margin is the
+# session's: run 16's ECO spent 200 and 529 buffers with its worst slack
+# unmoved above 0 ps while chasing 15 ps (runs/16_routed.rst).
+proc eco_repair_hold {margin} {
+  if {[catch {repair_timing -hold -hold_margin $margin -max_iterations 400 -max_buffer_percent 0.5 -verbose} message]} {
     if {![string match *RSZ-0060* $message]} {
       error $message
     }

@@ -6,7 +6,11 @@
 # first session, the reference is chosen for both, and run 08's shift mode
 # read 11.7 ps less hold at FF alone on the shader data inputs than with both
 # corners. This session therefore repairs hold with one corner and one
-# mode's SDC loaded, as sign-off reads them.
+# mode's SDC loaded, as sign-off reads them. With SS not loaded it cannot
+# see the setup that a buffer costs there, and on run 16 its 15 ps margin
+# put buffers on the fill register's data inputs, a class that missed
+# setup at SS, though no hold was missed at all (runs/16_routed.rst). It therefore repairs only what
+# sign-off would fail, with no margin; the first session keeps the 15 ps.
 
 source [file join [file dirname [info script]] eco_common.tcl]
 set tag $::env(CORNER)
@@ -25,7 +29,7 @@ eco_snapshot
 
 eco_init_placer
 global_route -start_incremental
-eco_repair_hold
+eco_repair_hold 0
 eco_mend_hold eco_${tag}_[string map {vtu_ {}} $mode]_hold
 report_misses "$mode $tag repaired"
 
