@@ -128,10 +128,10 @@ ECO's own extraction. From its printout:
 =============  ========  ==============================================
 Check          Result    Figure
 =============  ========  ==============================================
-lock, size,    PASS      as on run 09: placement, design, structure,
-placement ...            grid, bench, coverage, crossings, equiv, lvs,
-                         rtl, power, parasitics, corners, gatesim, ir,
-                         macros, drc and mutants all pass
+others         PASS      as on run 09: lock, size, placement, design,
+                         structure, grid, bench, coverage, crossings,
+                         equiv, lvs, rtl, power, parasitics, corners,
+                         gatesim, ir, macros, drc and mutants
 slack          OPEN      setup at SS -323.7 ps, 1,592 of 34,446
                          endpoints, 64.82 ns in all; at TT -107.2 ps,
                          one endpoint; hold at FF -13.3 ps, 38
@@ -139,6 +139,14 @@ slack          OPEN      setup at SS -323.7 ps, 1,592 of 34,446
 electrical     FAIL      slew over 320 ps at 154 pins at SS (worst
                          552.4 ps at ``_191299_/A``), 86 at TT and 115
                          at FF, in both modes
+clocks         FAIL      port skew at SS 67.4 ps against 45.5 ps at
+                         ``u_l2_fill.fill_full`` (4 of 1,163 port
+                         registers over; 2 at TT and FF); clock-pin slew
+                         at TT 199.9 ps against 60 ps at
+                         ``u_coalesce.out_slot_line[104]`` (5 pins), in
+                         both modes
+audits         PASS      exceptions, constrained and sdc: the timing
+                         audits of the constraints
 rebuilt        ERROR     no ``build/views/vtu.lef``: the views were not
                          built before this run (``make signoff`` builds
                          them first)
@@ -154,22 +162,22 @@ power) and the views were not run on it.
 Setup at SS by launching and capturing unit, from
 ``build/signoff/vtu/timing/func/SS/sta.tsv``:
 
-===========  ===============  ==========  =============
-Endpoints    From             To          Worst (ps)
-===========  ===============  ==========  =============
-53           ``l2_fill_data``  u_l2_fill  -323.7
-1,035        u_queue          u_queue     -193.7
-44           u_coalesce       u_tag       -153.8
-9            u_queue          u_data      -69.4
-163          u_tag            u_coalesce  -55.7
-195          u_tag            u_addr      -47.7
-23           u_coalesce       u_coalesce  -36.0
-2            u_tag            u_shd_in    -30.2
-41           u_queue          u_addr      -29.7
-7            u_addr           u_coalesce  -12.0
-16           u_data           u_stage     -9.6
-4            other            other       -5.3 or better
-===========  ===============  ==========  =============
+===========  ==================  ==========  =============
+Endpoints    From                To          Worst (ps)
+===========  ==================  ==========  =============
+53           ``l2_fill_data``    u_l2_fill   -323.7
+1,035        u_queue             u_queue     -193.7
+44           u_coalesce          u_tag       -153.8
+9            u_queue             u_data      -69.4
+163          u_tag               u_coalesce  -55.7
+195          u_tag               u_addr      -47.7
+23           u_coalesce          u_coalesce  -36.0
+2            u_tag               u_shd_in    -30.2
+41           u_queue             u_addr      -29.7
+7            u_addr              u_coalesce  -12.0
+16           u_data              u_stage     -9.6
+4            other               other       -5.3 or better
+===========  ==================  ==========  =============
 
 What the two worst classes show, read from ``setup.rpt`` and
 ``max_slew.rpt`` of that folder:
@@ -205,23 +213,24 @@ figures are the resizer's, with the new and changed nets timed without
 wires (EST-0027). From that ECO's logs, ``build/vtu/eco/logs/eco_*.log``,
 which the second ECO below replaced:
 
-==================  =====================  =====================  ==========
-Session             Before                 After                  Hold bufs
-==================  =====================  =====================  ==========
-eco_1, func, SS     setup -324.1 ps, 1,593  setup -52.6 ps, one    765 (bound)
-and FF, 1,163 s     endpoints; hold -13.3   endpoint; hold none;
-                    ps, 38; slew 174 pins   slew 28 pins
-eco_2, func, FF     no miss; 1,042 under    no miss                769 (bound)
-alone, 362 s        the 15 ps margin
-eco_3, shift, FF    no miss; 552 under      no miss                562
-alone, 299 s        the margin
-==================  =====================  =====================  ==========
+========================  ==========================  ==========================  ===========
+Session                   Before                      After                       Hold bufs
+========================  ==========================  ==========================  ===========
+eco_1, func, SS and FF    setup -324.1 ps (1,593),    setup -52.6 ps (1),         765 (bound)
+                          hold -13.3 ps (38),         hold none,
+                          slew 174 pins               slew 28 pins
+eco_2, func, FF           no miss; 1,042 under the    no miss                     769 (bound)
+                          15 ps margin
+eco_3, shift, FF          no miss; 552 under the      no miss                     562
+                          margin
+========================  ==========================  ==========================  ===========
 
-The one setup miss left after the first session is ``l2_fill_data[11]``
+The sessions took 1,163, 362 and 299 s. The one setup miss left after
+the first session is ``l2_fill_data[11]``
 to ``u_l2_fill.fill_line[11]``, the hold-buffered input path above.
 
 The hold repairs spent most of their buffers on the 15 ps margin; two
-of them stalled, and the third worked on paths that miss setup:
+of them stalled, and the third worked on a class that missed setup:
 
 - eco_1 cleared every hold miss within 130 buffers, then raised the
   worst slack to +8.5 ps by 560 buffers, and spent the last 200 with the

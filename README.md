@@ -25,8 +25,9 @@ clock-pin slew, static IR drop and the RTL comparison, which failed on
 run 06. Run 16 (commit d3be4f8, `runs/16_routed.rst`), the present RTL
 routed, ends in SIGNOFF FAIL: setup at SS -323.7 ps over 1,592
 endpoints, hold at FF -13.3 ps over 38 scan inputs, slew over its limit
-at 154 pins at SS; every check of function, layout, extraction, IR drop
-and the RTL comparison passes. The open items are listed in
+at 154 pins at SS, clock-pin slew at 5 pins (199.9 ps at TT) and port
+skew at 4 port registers (67.4 ps at SS); every check of function,
+layout, extraction, IR drop and the RTL comparison passes. The open items are listed in
 `signoff/pending`.
 
 The RTL has changed since run 09 (commit 4d07fe0, `runs/10_slot_lines.rst`):
@@ -57,9 +58,9 @@ The table below is run 09's unless a row says otherwise.
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty, 909 ps | WNS at least 0 | -65.2 ps, 163 endpoints, TNS -1.596 ns (31 inside the coalescer, 127 from `u_regs` into `u_addr`, 5 from `u_addr` into `u_coalesce`); run 16: -323.7 ps, 1,592 endpoints, TNS -64.82 ns | run 09; run 16, commit d3be4f8 |
 | Hold at SS, TT and FF, 8 ps uncertainty | not negative | -3.6 ps at FF and -1.2 ps at TT, one endpoint (`scan_in[8]` into a staging flop's SI pin), in both modes; run 16: -13.3 ps at FF, 38 scan inputs | run 09; run 16 |
 | Slew and capacitance | Liberty's limits | no pin over; worst slew 313.3 ps against 320 ps at SS; run 16: 154 pins over at SS, worst 552.4 ps | run 09; run 16 |
-| Clock-pin slew | at most 60 ps at TT | 58.5 ps | run 09 |
+| Clock-pin slew | at most 60 ps at TT | 58.5 ps; run 16: 199.9 ps at 5 pins | run 09; run 16 |
 | Port budgets (365 ps shader, 500 ps L2, 2 ns register port) | in the SDC from the mean clock arrival | sign-off's `sdc`, `constrained` and `exceptions` checks pass; worst port slack by interface in `doc/integration.rst` | run 09 |
-| Skew at the port registers | within 5% of the period or 30 ps of the mean | 35.0 ps at SS over the 1,165 `clk_core` port registers (at most 45.5), 2.7 ps over the 77 of `clk_cfg` | run 09 |
+| Skew at the port registers | within 5% of the period or 30 ps of the mean | 35.0 ps at SS over the 1,165 `clk_core` port registers (at most 45.5), 2.7 ps over the 77 of `clk_cfg`; run 16: 67.4 ps at SS, 4 of 1,163 over | run 09; run 16 |
 | SLVT share | at most 35% of cells | 12.7% | run 09, `make check` |
 | Utilization at the start, core shape | 54%, 1.3 wide to 1 tall | 54.5%, aspect 1.300; 58.6% placed at the end (run 09). The outline is fixed at the RTL freeze's 54%, and the present RTL fills 57.3% of it at synthesis | run 09 and run 10, `make check` |
 | Staging file's placed box | at most a fifth of the core | 12.3% of the core | run 09, `make check` |
@@ -131,6 +132,10 @@ Open (each sign-off item with its figure in `signoff/pending`):
   reads -13.3 ps over 38 scan inputs.
 - Slew: run 09 passed; run 16 has 154 pins over 320 ps at SS, at the far
   ends of long nets of placement's repair buffers (up to 113 um).
+- Clocks: run 09 passed; on run 16 five clock pins exceed 60 ps of slew
+  at TT (199.9 ps at `u_coalesce.out_slot_line[104]`), and the fill
+  register `u_l2_fill.fill_full` is clocked 67.4 ps after the port
+  registers' mean at SS (limit 45.5 ps).
 - `make eco` runs in four sessions (functional repair at SS and FF, then
   hold at FF alone in each mode, then routing). On run 16 its first
   session left one setup endpoint at -52.6 ps in the resizer's figure
