@@ -131,7 +131,8 @@ Check          Result    Figure
 others         PASS      as on run 09: lock, size, placement, design,
                          structure, grid, bench, coverage, crossings,
                          equiv, lvs, rtl, power, parasitics, corners,
-                         gatesim, ir, macros, drc and mutants
+                         gatesim, ir, macros, drc, mutants, routing and
+                         goals
 slack          OPEN      setup at SS -323.7 ps, 1,592 of 34,446
                          endpoints, 64.82 ns in all; at TT -107.2 ps,
                          one endpoint; hold at FF -13.3 ps, 38
@@ -158,6 +159,16 @@ box 12.2% of the core, placed utilization 61.5% (152,829 cells, 20,324
 um2 of cells and 7,525 um2 of macros), 16,738 scan flops on 16 chains of
 1,046 to 1,047. The other project scripts (scan shift, four-state, idle
 power) and the views were not run on it.
+
+The run took 1 hour 50 minutes, most of it in the routing check and in
+the timing audits of func and shift at SS (about an hour each, on one
+thread). It ended::
+
+   SIGNOFF FAIL vtu (not signed off): 25 passed; failed: clocks, electrical, rebuilt; open: slack; not applicable: frozen, antenna, levels, faults, record
+
+and wrote its figures to ``runs/signoff.csv`` (setup -0.32369 ns, hold
+-0.013261 ns, 132,926 cells at synthesis, 20,164 um2 of cells, 1,176,860
+um of wire, 94.6 mW).
 
 Setup at SS by launching and capturing unit, from
 ``build/signoff/vtu/timing/func/SS/sta.tsv``:
@@ -253,8 +264,13 @@ The ECO's hold margin by session
 ``eco_repair_hold`` now takes the session's margin: 15 ps in the first
 session, which loads SS and FF and so sees the setup that a hold buffer
 costs, and 0 ps in the two FF-only sessions, which repair what sign-off
-at FF would fail and nothing more. The second ECO on run 16 runs with
-that change from the same extraction.
+at FF would fail and nothing more. The second ECO on run 16 ran with
+that change from the same extraction (commit 51487ae): its first session
+gave the first ECO's figures again (setup one endpoint at -52.6 ps, no
+hold miss, 28 slew pins, 765 hold buffers at the bound, 1,117 s), and the
+two FF-only sessions found no hold miss and inserted no buffer (305 and
+289 s). Its routing session was waiting for the sign-off run's memory
+when this record was written, so it too has not been routed.
 
 Next
 ----

@@ -17,8 +17,8 @@ edge in two mirrored pairs, queue and tag macros in the north-west corner,
 the staging file at the centre, the shader port on the west edge and the
 register port, clocks and scan pins on the south edge.
 
-**The block is not signed off.** Two whole `signoff run`s are recorded
-since the RTL freeze. Run 09 (commit ed8a735) ends in SIGNOFF OPEN:
+**The block is not signed off.** The two latest whole `signoff run`s are
+recorded (`runs/signoff.csv` holds run 16's figures). Run 09 (commit ed8a735) ends in SIGNOFF OPEN:
 setup misses at SS by 65.2 ps, inside the coalescer, and hold by 3.6 ps
 at FF on one scan input path; every other check passes, among them slew,
 clock-pin slew, static IR drop and the RTL comparison, which failed on
