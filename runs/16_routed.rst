@@ -269,8 +269,9 @@ that change from the same extraction (commit 51487ae): its first session
 gave the first ECO's figures again (setup one endpoint at -52.6 ps, no
 hold miss, 28 slew pins, 765 hold buffers at the bound, 1,117 s), and the
 two FF-only sessions found no hold miss and inserted no buffer (305 and
-289 s). Its routing session was waiting for the sign-off run's memory
-when this record was written, so it too has not been routed.
+289 s). Its routing session started once the sign-off run had ended,
+and was still in pin access when this record was written, so it too has
+not been routed; its first pass has not been seen.
 
 Next
 ----
