@@ -38,25 +38,59 @@ check_placement -verbose
 # iterations and 495 buffers, then added about one buffer an iteration for
 # over 1,000 iterations without changing its worst or total slack
 # (u_data.read_done[3] captures on the data branch long after its launch on
-# the queue branch). -max_passes did not end that loop (run 16's first
-# attempt was still at iteration 390), so the hold repair is bounded by its
-# iterations and by half a percent of the instances as buffers. Reaching
-# the buffer bound is an error (RSZ-0060) that ended run 16's second
-# attempt without a database, so it is caught and printed here; the
-# buffers inserted until then stay. What the repair leaves is for the
-# routed block's ECO, which repairs hold against sign-off's own
-# parasitics. The setup repair keeps ORFS's arguments.
+# the queue branch). Neither -max_passes nor -max_iterations ends that loop
+# (run 16); only the buffer bound of half a percent of the instances does.
+# Reaching it is an error (RSZ-0060), which is caught and printed here; the
+# buffers inserted until then stay.
+#
+# Hold is repaired here to 5 ps, not to the 15 ps of HOLD_SLACK_MARGIN. On
+# run 16 the repair to 15 ps spent its 761 buffers, five of them on the
+# l2_fill_data inputs, and sign-off still found 38 hold misses at FF on
+# extracted wires, while that input path missed setup at SS by 323.7 ps: the
+# estimate's error is larger than the margin, which therefore belongs to
+# the routed block's ECO, where the parasitics are sign-off's own.
+#
+# The repair's own figures are taken before legalization. The hold buffers
+# go in where the repair puts them, and the detailed placement after it
+# moves them and their neighbours; run 16's setup read -2.4 ps there and
+# -323.7 ps at sign-off, with its worst slews at the ends of long two-pin
+# nets of repair buffers (113 um). So the changed cells are legalized and
+# their nets routed again here, and slew, capacitance and setup are
+# repaired a second time on the legalized placement, with the figures
+# printed before and after.
+set ::grt_hold_margin 5
+
+proc grt_figures {label} {
+  estimate_parasitics -global_routing
+  set slew_violations [sta::max_slew_violation_count]
+  set cap_violations [sta::max_capacitance_violation_count]
+  puts [format "grt figures %s: setup %.1f ps, TNS %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+    $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] $slew_violations $cap_violations]
+}
+
+proc grt_legalize {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+}
+
 proc repair_timing_helper { args } {
-  set common {}
-  append_env_var common SETUP_SLACK_MARGIN -setup_margin 1
-  append_env_var common HOLD_SLACK_MARGIN -hold_margin 1
   set setup_args {}
+  append_env_var setup_args SETUP_SLACK_MARGIN -setup_margin 1
   append_env_var setup_args TNS_END_PERCENT -repair_tns 1
-  log_cmd repair_timing -setup {*}$common {*}$setup_args -verbose
-  if {[catch {log_cmd repair_timing -hold {*}$common -max_iterations 400 -max_buffer_percent 0.5 -verbose} message]} {
+  log_cmd repair_timing -setup {*}$setup_args -verbose
+  if {[catch {log_cmd repair_timing -hold -hold_margin $::grt_hold_margin \
+      {*}[lrange $setup_args 0 1] -max_iterations 400 -max_buffer_percent 0.5 -verbose} message]} {
     if {![string match *RSZ-0060* $message]} {
       error $message
     }
     puts "Hold repair stopped at its buffer bound: $message"
   }
+  grt_legalize
+  grt_figures "after the first repair, legalized"
+  repair_design_helper
+  log_cmd repair_timing -setup {*}$setup_args -verbose
+  grt_legalize
+  grt_figures "after the second repair, legalized"
 }

@@ -23,6 +23,7 @@ Run  Commit        Stage reached    WNS (ps)    TNS (ns)    Hold    Overflow  DR
 12   4d07fe0*      global route     -14.3       -0.387      -25.5   0         --   --              11_routability
 15   8928085       global route     -2.4        -0.003      -11.4   0         --   --              11_routability
 16   d3be4f8       GDS, sign-off    -323.7      -64.82      -13.3   0         0    27,849 (62%)    16_routed
+17   20cb226       clock tree       -49.2       -0.063      +10.3   --        --   --              17_rebuild
 ===  ============  ===============  ==========  ==========  ======  ========  ===  ==============  =====================
 
 Run 02 is the synthesis with ``LANES = 1`` that decided the lane count.
@@ -52,3 +53,6 @@ Run 16 is run 15 with the global-route stage's hold repair bounded
 (commit d3be4f8), routed to GDS; its slack and hold are sign-off's, its
 DRC count the router's, and its area ``make check``'s on the final
 database (``16_routed``).
+Run 17 is commit 20cb226 rebuilt to the tree on an empty build folder;
+its slack and hold are ``make mode-timing``'s on placement wires, one
+corner a session, the worst of both modes (``17_rebuild``).

@@ -29,8 +29,11 @@ if {!$routed} {
 
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
-puts [format "mode timing: %s %s, %s clocks, %s wires: setup %.1f ps, hold %.1f ps" \
+set tns [sta::total_negative_slack_cmd max]
+set slews [sta::max_slew_violation_count]
+puts [format "mode timing: %s %s, %s clocks, %s wires: setup %.1f ps, TNS %.1f ps, hold %.1f ps, %d pins over their slew limit" \
   [file rootname [file tail $::env(SDC)]] $corner [expr {$built ? "propagated" : "ideal"}] \
-  [expr {$routed ? "global-route" : "placement"}] [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+  [expr {$routed ? "global-route" : "placement"}] [sta::time_sta_ui $setup] [sta::time_sta_ui $tns] \
+  [sta::time_sta_ui $hold] $slews]
 report_checks -path_delay min -group_path_count 3 -format end -digits 1
 report_checks -path_delay max -group_path_count 3 -format end -digits 1
