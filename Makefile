@@ -43,7 +43,7 @@ inputs_grid = flow/grid.tcl
 inputs_global_place = flow/global_place.tcl flow/timing.tcl flow/constraints/vtu_func.sdc
 inputs_stitch = flow/stitch.tcl flow/clock_root.tcl
 inputs_detail_place = flow/detail_place.tcl flow/timing.tcl flow/constraints/vtu_func.sdc
-inputs_cts = flow/config.mk flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_branches.tcl flow/cts_sram.tcl flow/constraints/vtu_func.sdc
+inputs_cts = flow/config.mk flow/backend.mk flow/budgets.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/cts_branches.tcl flow/cts_sram.tcl flow/constraints/vtu_func.sdc
 inputs_route = flow/backend.mk flow/grt_pre.tcl flow/route_pre.tcl
 inputs_finish = flow/backend.mk flow/route_pre.tcl
 
@@ -135,7 +135,7 @@ ECO = $(BUILD)/eco
 ECO_PATH = $(abspath $(ECO))
 ECO_EXTRACT ?= build/signoff/eco-extract
 ECO_SPEF = $(abspath $(ECO_EXTRACT))/parasitics
-inputs_eco = flow/eco.tcl flow/eco_common.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/constraints/vtu_func.sdc flow/constraints/vtu_shift.sdc
+inputs_eco = flow/budgets.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/constraints/vtu_func.sdc flow/constraints/vtu_shift.sdc
 ECO_STAGE = $(STAGE_ENV) SPEF_DIR=$(ECO_SPEF) /usr/bin/time -f '$(1) %e s %M KB' -a -o $(BUILD)/logs/stage_times.txt \
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/$(2).tcl 2>&1 | tee $(ECO)/logs/$(1).log
 

@@ -54,7 +54,10 @@ proc eco_load {corners sdc} {
 
   eco_read_spef $corners
   set ::clock_tree_built 1
-  read_sdc $sdc
+  # With both corners loaded, the budgets count from the reference registers
+  # of sign-off's slow and fast sessions (flow/budgets.tcl).
+  source $::env(FLOW_DIR)/budgets.tcl
+  ::vtu_budget::apply [list read_sdc $sdc]
   set_propagated_clock [all_clocks]
   eco_read_spef $corners
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDF* DFF*}
