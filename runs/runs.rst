@@ -24,6 +24,8 @@ Run  Commit        Stage reached    WNS (ps)    TNS (ns)    Hold    Overflow  DR
 15   8928085       global route     -2.4        -0.003      -11.4   0         --   --              11_routability
 16   d3be4f8       GDS, sign-off    -323.7      -64.82      -13.3   0         0    27,849 (62%)    16_routed
 17   20cb226       clock tree       -49.2       -0.063      +10.3   --        --   --              17_rebuild
+18   25ada75*      global route     -180.2      -23.88      -38.3   0         --   --              18_legalization
+19   25ada75*      global route     +15.1       0           -5.1    0         --   --              19_fill_strip
 ===  ============  ===============  ==========  ==========  ======  ========  ===  ==============  =====================
 
 Run 02 is the synthesis with ``LANES = 1`` that decided the lane count.
@@ -56,3 +58,10 @@ database (``16_routed``).
 Run 17 is commit 20cb226 rebuilt to the tree on an empty build folder;
 its slack and hold are ``make mode-timing``'s on placement wires, one
 corner a session, the worst of both modes (``17_rebuild``).
+Run 18 is commit 25ada75 without its soft blockage over the bank channels
+and without its tree stage's second setup repair; run 19 is commit 25ada75
+without that second repair. Run 19's slack and hold are ``make
+mode-timing``'s on the global-route estimate, one corner a session, the
+worst of both modes; run 18's were read in a session with SS alone on the
+same estimate, its hold at SS only (``18_legalization``,
+``19_fill_strip``).
