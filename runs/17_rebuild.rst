@@ -65,3 +65,13 @@ reasons are run 16's (``runs/16_routed.rst``): the repair's -2.4 ps was
 read before legalization, and the worst slews ended long two-pin nets of
 repair buffers. Whether legalization moved those cells far has not been
 measured; the stage's new ``grt figures`` lines will show it.
+
+Correction (run 18)
+-------------------
+
+The reference register does not explain the fill-input miss: on run 18's
+tree the registers that the slow and fast sessions choose differ from the
+one chosen with both corners loaded by under 2.5 ps at SS. The flow's
++5.5 ps was read after legalization without new parasitics, and the hold
+buffers of the fill input had been legalized far from where the repair
+put them (``runs/18_legalization.rst``).

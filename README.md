@@ -127,7 +127,14 @@ Open (each sign-off item with its figure in `signoff/pending`):
   selects behind a 36-load buffer whose far loads take 248 ps (1,035
   endpoints), and tag, coalescer and address classes of -30 to -154 ps
   (`runs/16_routed.rst`). The flow's global-route estimate read -2.4 ps
-  on the same database; the gap has not been traced.
+  on the same database. Runs 18 and 19 trace that gap to legalization:
+  the repairs' buffers were moved up to 24 um from their places in the
+  crowded tops of the bank channels under the fill pins, and the flow's
+  figures had been read before it (`runs/18_legalization.rst`). With a
+  soft blockage over those rows (commit 25ada75), run 19's global route
+  reads +15.1 ps setup at SS with TNS 0, and one hold miss of -5.1 ps at
+  FF, one corner a session (`runs/19_fill_strip.rst`); it has not yet
+  been routed or signed off.
 - Hold at FF. Best -3.6 ps on one scan input path on run 09; run 16
   reads -13.3 ps over 38 scan inputs.
 - Slew: run 09 passed; run 16 has 154 pins over 320 ps at SS, at the far
