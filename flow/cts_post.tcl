@@ -17,8 +17,7 @@ unset_case_analysis [get_ports {scan_mode scan_en}]
 
 # Scan inputs
 # On run 09 the scan inputs came out of routing with 3.6 ps of hold missing
-# at FF, and on run 16 with 13.3 ps, both timed here against a reference
-# register other than sign-off's. The scan inputs, sixteen paths, are still
+# at FF, and on run 16 with 13.3 ps. The scan inputs, sixteen paths, are
 # repaired here against a minimum input delay 15 ps earlier than the SDC's.
 ::vtu_budget::apply {
   set_input_delay {*}[at_mean_arrival clk_core] -min -15 [get_ports {scan_in[*]}]
@@ -36,24 +35,17 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 
-# Setup again on the legalized placement
+# Figures on the legalized placement
 # Up to run 18 the figures below were read after detailed_placement without
 # new parasitics, so they were the repair's own: +5.5 ps, where the same
 # database reads -49.3 ps at SS. The hold buffers on l2_fill_data[76] had
-# been legalized up to 22 um from where the repair put them, and the input
-# zigzagged between the pins and the channel through five of them
-# (runs/18_legalization.rst). So the legalized placement is timed again, and
-# setup is repaired once more without removing buffers, which would undo
-# the hold repair.
-estimate_parasitics -placement
-puts "cts figures after legalization: setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
-  -skip_buffer_removal -verbose
-detailed_placement
+# been legalized up to 22 um from where the repair put them
+# (runs/18_legalization.rst). The parasitics are estimated again first.
+# Setup is repaired again after global routing (flow/grt_pre.tcl).
 check_placement -verbose
 estimate_parasitics -placement
 
-# Tree and timing after repair, on the legalized placement
+# Tree and timing after repair
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

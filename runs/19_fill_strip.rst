@@ -8,7 +8,12 @@ the change does not touch, and ran ``make cts`` and ``make grt`` in a
 build folder of its own, the placement and tree stages on 4 and 5
 threads, global routing on 10. Commit 25ada75's second setup repair in the
 tree stage (``flow/cts_post.tcl``) was written after this tree stage had
-read the file, so run 19 did not run it.
+read the file, so run 19 did not run it; it was taken out again in the
+next commit, which leaves the tree stage as run 19 ran it but for the
+parasitics estimated again before its closing figures. Run 19's
+placement stages ran on 4 threads and its tree on 5, so the command that
+repeats it is ``make cts NUM_CORES=4 BACKEND_CORES=5`` followed by ``make
+grt``; with other thread counts the placement may differ.
 
 Stage times: global placement 237 s, stitching 56 s, detailed placement
 176 s, tree 1,105 s, global route 1,675 s.
