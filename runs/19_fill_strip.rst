@@ -76,3 +76,38 @@ Setup is +15.1 ps at SS, under the flow's 40 ps setup margin, with one
 hold miss of 5.1 ps left for the ECO on sign-off's parasitics. Detailed
 routing was started on this database (``make route``), on 10 threads
 with nothing beside it.
+
+Detailed routing
+----------------
+
+The router's violations after each pass, against run 16's
+(``runs/16_routed.rst``), from ``make route``'s log:
+
+=====  ==========  ==========  ==============
+Pass   Run 16      Run 19      Run 19 minutes
+=====  ==========  ==========  ==============
+1      60,827      59,035      18.2
+2      13,697      13,167      20.8
+3      12,009      11,339      15.2
+4      1,114       932         7.4
+5      200         160         1.8
+6      46          63          1.0
+7      11          3           2.2
+8      6           1           0.3
+9      6           1           0.1
+10     0           0           0.5
+=====  ==========  ==========  ==============
+
+The router took 1 hour 8 minutes (the stage 1 hour 13 minutes with pin
+access) against run 16's 3 hours 17 minutes, at the same peak of 47.7 GB
+on 10 threads, and ended with no violation. Routed wire is 1,132,592 um:
+226,665 on M2, 386,009 on M3, 260,212 on M4, 128,478 on M5, 108,876 on M6
+and 22,350 on M7. Fill, the final report and the GDS merge (``make gds``)
+took 10 minutes.
+
+``make check PLACED=build/vtu/final.odb`` passes every floorplan and scan
+target: SLVT 15.8% of cells, the staging file's box 12.1% of the core,
+placed utilization 61.7% (153,420 cells, 20,390 um2 of cells and 7,525
+um2 of macros), 16,738 scan flops on 16 chains of 1,046 to 1,047. The
+layout picture ``runs/images/vtu_routed.png`` is now run 19's
+(``make image``).

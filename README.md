@@ -10,9 +10,9 @@ SystemVerilog with a Python reference model, hardened flat in ASAP7 at
 OpenROAD stages to detailed placement and scan stitching, and ORFS's clock
 tree, routing and GDS steps.
 
-![Routed block, run 16](runs/images/vtu_routed.png)
+![Routed block, run 19](runs/images/vtu_routed.png)
 
-The picture is run 16 after detailed routing: data banks along the north
+The picture is run 19 after detailed routing: data banks along the north
 edge in two mirrored pairs, queue and tag macros in the north-west corner,
 the staging file at the centre, the shader port on the west edge and the
 register port, clocks and scan pins on the south edge.
@@ -133,8 +133,8 @@ Open (each sign-off item with its figure in `signoff/pending`):
   figures had been read before it (`runs/18_legalization.rst`). With a
   soft blockage over those rows (commit 25ada75), run 19's global route
   reads +15.1 ps setup at SS with TNS 0, and one hold miss of -5.1 ps at
-  FF, one corner a session (`runs/19_fill_strip.rst`); it has not yet
-  been routed or signed off.
+  FF, one corner a session (`runs/19_fill_strip.rst`). Run 19 routed
+  with no violation in 1 hour 8 minutes (run 16: 3 hours 17 minutes).
 - Hold at FF. Best -3.6 ps on one scan input path on run 09; run 16
   reads -13.3 ps over 38 scan inputs.
 - Slew: run 09 passed; run 16 has 154 pins over 320 ps at SS, at the far
