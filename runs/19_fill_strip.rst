@@ -111,3 +111,75 @@ placed utilization 61.7% (153,420 cells, 20,390 um2 of cells and 7,525
 um2 of macros), 16,738 scan flops on 16 chains of 1,046 to 1,047. The
 layout picture ``runs/images/vtu_routed.png`` is now run 19's
 (``make image``).
+
+Sign-off
+--------
+
+``signoff run signoff/vtu.toml --record -j 8`` on the final database
+(``make gds`` copies ``6_final`` to ``final.odb`` and ``final.gds``), in
+45 minutes (run 16: 1 hour 50 minutes at ``-j 6``). The ECO and the views
+were not run before it. From its printout:
+
+=============  ========  ==============================================
+Check          Result    Figure
+=============  ========  ==============================================
+others         PASS      lock, size, placement, structure, bench, grid,
+                         design, crossings, coverage, equiv, rtl, lvs,
+                         gatesim, power, macros, parasitics, corners,
+                         ir, mutants, drc, exceptions, constrained, sdc,
+                         routing and goals
+slack          OPEN      setup at SS -6.7 ps, 5 of 34,446 endpoints,
+                         0.019 ns in all (u_coalesce.quad_offset_x[54]
+                         to u_coalesce.quad_line[1051]); hold at FF
+                         -17.5 ps, 51 endpoints, 0.257 ns in all, and at
+                         TT -2.6 ps at one (u_tag.pass_issued[2] to
+                         u_coalesce.out_row[236]/SI), in both modes
+electrical     OPEN      slew over 320 ps at 23 pins at SS (worst 363.5
+                         ps at ``_175331_/B``), 12 at TT, 10 at FF
+clocks         FAIL      clock-pin slew now passes, so the pending row
+                         for it fails until it is taken out; port skew
+                         at SS 59.4 ps against 45.5 ps at
+                         u_coalesce.quad_line[332] (406.1 ps against a
+                         mean of 346.7 ps), 98 of 1,165 port registers
+                         over; 44 at TT, 40 at FF
+rebuilt        OPEN      no ``build/views/vtu.lef``: the views were not
+                         built for this run
+=============  ========  ==============================================
+
+It ended::
+
+   SIGNOFF FAIL vtu (not signed off): 25 passed; failed: clocks; open: slack, electrical, rebuilt; not applicable: frozen, antenna, levels, faults, record
+
+and wrote its figures to ``runs/signoff.csv`` (setup -0.006703 ns, hold
+-0.017528 ns, 20,231 um2 of cells, 1,132,590 um of wire, 94.6 mW). Against
+run 16 on the same RTL, setup went from -323.7 ps over 1,592 endpoints to
+-6.7 ps over 5, slew from 154 pins to 23, and clock-pin slew from 5 pins
+over to none; port skew went from 4 registers over to 98. The pending row
+for clock-pin slew is taken out.
+
+Port skew is now the largest open class. The mean arrival over all
+registers is 346.7 ps at SS, and the coalescer's port registers arrive
+about 60 ps after it. The tree stage lines up the four gated branches with
+the latest of them (``flow/cts_branches.tcl``: means of 371.0 to 376.6 ps
+at SS on placement wires), and the mean over all registers lies some 30
+ps before them. Which registers pull the mean down (the free-running
+branch, the SRAM taps or the clk_cfg side) has not been measured, and the
+tree has not been changed for it yet.
+
+ECO
+---
+
+``make eco``'s sessions ran on this database beside the sign-off run,
+from sign-off's own parasitics (``signoff run --only parasitics``). Its
+first session read the same figures as sign-off before repair::
+
+   eco before: setup 5 endpoints below 0 ps, worst -6.7 ps
+   eco before: hold 51 endpoints below 0 ps, worst -17.5 ps
+   eco before: max slew 23, max capacitance 0
+   eco repaired: setup 0 endpoints below 0 ps, worst none
+   eco repaired: hold 0 endpoints below 0 ps, worst none
+   eco repaired: max slew 5, max capacitance 0
+
+The FF-only hold sessions of both modes found nothing to repair. The
+sessions took 392, 136 and 127 s. The repaired figures are the
+resizer's, with new nets timed without wires.

@@ -25,7 +25,7 @@ Run  Commit        Stage reached    WNS (ps)    TNS (ns)    Hold    Overflow  DR
 16   d3be4f8       GDS, sign-off    -323.7      -64.82      -13.3   0         0    27,849 (62%)    16_routed
 17   20cb226       clock tree       -49.2       -0.063      +10.3   --        --   --              17_rebuild
 18   25ada75*      global route     -180.2      -23.88      -38.3   0         --   --              18_legalization
-19   25ada75*      global route     +15.1       0           -5.1    0         --   --              19_fill_strip
+19   9bb0416       GDS, sign-off    -6.7        -0.019      -17.5   0         0    27,915 (62%)    19_fill_strip
 ===  ============  ===============  ==========  ==========  ======  ========  ===  ==============  =====================
 
 Run 02 is the synthesis with ``LANES = 1`` that decided the lane count.
@@ -59,9 +59,10 @@ Run 17 is commit 20cb226 rebuilt to the tree on an empty build folder;
 its slack and hold are ``make mode-timing``'s on placement wires, one
 corner a session, the worst of both modes (``17_rebuild``).
 Run 18 is commit 25ada75 without its soft blockage over the bank channels
-and without its tree stage's second setup repair; run 19 is commit 25ada75
-without that second repair. Run 19's slack and hold are ``make
-mode-timing``'s on the global-route estimate, one corner a session, the
-worst of both modes; run 18's were read in a session with SS alone on the
-same estimate, its hold at SS only (``18_legalization``,
-``19_fill_strip``).
+and without its tree stage's second setup repair; its slack and hold were
+read in a session with SS alone on the global-route estimate, its hold at
+SS only (``18_legalization``). Run 19 is the flow of commit 9bb0416
+(placement on 4 threads, tree on 5), routed to GDS; its slack and hold
+are sign-off's, its DRC count the router's and its area ``make check``'s
+on the final database; its global route read +15.1 ps and -5.1 ps
+(``19_fill_strip``).

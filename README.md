@@ -17,17 +17,17 @@ edge in two mirrored pairs, queue and tag macros in the north-west corner,
 the staging file at the centre, the shader port on the west edge and the
 register port, clocks and scan pins on the south edge.
 
-**The block is not signed off.** The two latest whole `signoff run`s are
-recorded (`runs/signoff.csv` holds run 16's figures). Run 09 (commit ed8a735) ends in SIGNOFF OPEN:
-setup misses at SS by 65.2 ps, inside the coalescer, and hold by 3.6 ps
-at FF on one scan input path; every other check passes, among them slew,
-clock-pin slew, static IR drop and the RTL comparison, which failed on
-run 06. Run 16 (commit d3be4f8, `runs/16_routed.rst`), the present RTL
-routed, ends in SIGNOFF FAIL: setup at SS -323.7 ps over 1,592
-endpoints, hold at FF -13.3 ps over 38 scan inputs, slew over its limit
-at 154 pins at SS, clock-pin slew at 5 pins (199.9 ps at TT) and port
-skew at 4 port registers (67.4 ps at SS); every check of function,
-layout, extraction, IR drop and the RTL comparison passes. The open items are listed in
+**The block is not signed off.** The latest whole `signoff run` is
+recorded (`runs/signoff.csv` holds run 19's figures). Run 19 (the flow of
+commit 9bb0416, `runs/19_fill_strip.rst`), the present RTL routed, ends
+in SIGNOFF FAIL: setup at SS -6.7 ps over 5 endpoints, hold at FF -17.5
+ps over 51 scan inputs, slew over its limit at 23 pins at SS, and port
+skew at 98 of 1,165 port registers (59.4 ps at SS against 45.5 ps); the
+views were not rebuilt for it. Every check of function, layout,
+extraction, IR drop, clock-pin slew and the RTL comparison passes. Its
+ECO's repair sessions clear setup and hold in the resizer's figure, but
+the ECO has not been routed or signed off. Run 09 (commit ed8a735, older
+RTL) ended in SIGNOFF OPEN at -65.2 ps. The open items are listed in
 `signoff/pending`.
 
 The RTL has changed since run 09 (commit 4d07fe0, `runs/10_slot_lines.rst`):
@@ -55,12 +55,12 @@ The table below is run 09's unless a row says otherwise.
 | Quad interval, sustained all-hit stream | at most 2.0 cycles | 2.00 | sign-off's bench, run 09, commit ed8a735 |
 | All-hit quad latency | at most 28 cycles | 26 | sign-off's bench, run 09 |
 | Die area | at most 47,200 um2 | 47,128 um2 (246.9 x 190.9 um, core 242.6 x 186.6 um, fixed in the floorplan stage) | run 09 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty, 909 ps | WNS at least 0 | -65.2 ps, 163 endpoints, TNS -1.596 ns (31 inside the coalescer, 127 from `u_regs` into `u_addr`, 5 from `u_addr` into `u_coalesce`); run 16: -323.7 ps, 1,592 endpoints, TNS -64.82 ns | run 09; run 16, commit d3be4f8 |
-| Hold at SS, TT and FF, 8 ps uncertainty | not negative | -3.6 ps at FF and -1.2 ps at TT, one endpoint (`scan_in[8]` into a staging flop's SI pin), in both modes; run 16: -13.3 ps at FF, 38 scan inputs | run 09; run 16 |
-| Slew and capacitance | Liberty's limits | no pin over; worst slew 313.3 ps against 320 ps at SS; run 16: 154 pins over at SS, worst 552.4 ps | run 09; run 16 |
-| Clock-pin slew | at most 60 ps at TT | 58.5 ps; run 16: 199.9 ps at 5 pins | run 09; run 16 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty, 909 ps | WNS at least 0 | run 19: -6.7 ps, 5 endpoints, TNS -0.019 ns, inside the coalescer; run 09: -65.2 ps, 163 endpoints; run 16: -323.7 ps, 1,592 endpoints | run 19, commit 9bb0416 (before its ECO); runs 09 and 16 |
+| Hold at SS, TT and FF, 8 ps uncertainty | not negative | run 19: -17.5 ps at FF over 51 scan inputs of flops and -2.6 ps at TT at one, in both modes; run 09: -3.6 ps at FF, one endpoint | run 19 (before its ECO); run 09 |
+| Slew and capacitance | Liberty's limits | run 19: 23 pins over at SS, worst 363.5 ps, 12 at TT, 10 at FF; run 09: no pin over | run 19 (before its ECO); run 09 |
+| Clock-pin slew | at most 60 ps at TT | no pin over (sign-off's check passes); run 16: 199.9 ps at 5 pins | run 19; run 16 |
 | Port budgets (365 ps shader, 500 ps L2, 2 ns register port) | in the SDC from the mean clock arrival | sign-off's `sdc`, `constrained` and `exceptions` checks pass; worst port slack by interface in `doc/integration.rst` | run 09 |
-| Skew at the port registers | within 5% of the period or 30 ps of the mean | 35.0 ps at SS over the 1,165 `clk_core` port registers (at most 45.5), 2.7 ps over the 77 of `clk_cfg`; run 16: 67.4 ps at SS, 4 of 1,163 over | run 09; run 16 |
+| Skew at the port registers | within 5% of the period or 30 ps of the mean | run 19: 59.4 ps at SS, 98 of the 1,165 `clk_core` port registers over 45.5 ps; run 09: 35.0 ps, none over | run 19; run 09 |
 | SLVT share | at most 35% of cells | 12.7% | run 09, `make check` |
 | Utilization at the start, core shape | 54%, 1.3 wide to 1 tall | 54.5%, aspect 1.300; 58.6% placed at the end (run 09). The outline is fixed at the RTL freeze's 54%, and the present RTL fills 57.3% of it at synthesis | run 09 and run 10, `make check` |
 | Staging file's placed box | at most a fifth of the core | 12.3% of the core | run 09, `make check` |
@@ -119,39 +119,29 @@ Closed:
 
 Open (each sign-off item with its figure in `signoff/pending`):
 
-- Setup at SS. Best -65.2 ps on run 09, whose 31 worst endpoints lay
-  inside the coalescer (20 levels from `pass_select_base` to
-  `out_slot_line`), the RTL that commit 4d07fe0 changed. On that RTL,
-  run 16 reads -323.7 ps over 1,592 endpoints: an `l2_fill_data` input
-  path with five hold buffers (53 endpoints), the queue's `buffer_row[0]`
-  selects behind a 36-load buffer whose far loads take 248 ps (1,035
-  endpoints), and tag, coalescer and address classes of -30 to -154 ps
-  (`runs/16_routed.rst`). The flow's global-route estimate read -2.4 ps
-  on the same database. Runs 18 and 19 trace that gap to legalization:
-  the repairs' buffers were moved up to 24 um from their places in the
-  crowded tops of the bank channels under the fill pins, and the flow's
-  figures had been read before it (`runs/18_legalization.rst`). With a
-  soft blockage over those rows (commit 25ada75), run 19's global route
-  reads +15.1 ps setup at SS with TNS 0, and one hold miss of -5.1 ps at
-  FF, one corner a session (`runs/19_fill_strip.rst`). Run 19 routed
-  with no violation in 1 hour 8 minutes (run 16: 3 hours 17 minutes).
-- Hold at FF. Best -3.6 ps on one scan input path on run 09; run 16
-  reads -13.3 ps over 38 scan inputs.
-- Slew: run 09 passed; run 16 has 154 pins over 320 ps at SS, at the far
-  ends of long nets of placement's repair buffers (up to 113 um).
-- Clocks: run 09 passed; on run 16 five clock pins exceed 60 ps of slew
-  at TT (199.9 ps at `u_coalesce.out_slot_line[104]`), and the fill
-  register `u_l2_fill.fill_full` is clocked 67.4 ps after the port
-  registers' mean at SS (limit 45.5 ps).
+- Setup at SS: run 19 reads -6.7 ps over 5 endpoints inside the
+  coalescer (`runs/19_fill_strip.rst`). Runs 16 to 19 traced run 16's
+  -323.7 ps to legalization: the repairs' buffers were moved up to 24 um
+  from their places in the crowded tops of the bank channels under the
+  fill pins, and the flow's figures had been read before legalization
+  (`runs/18_legalization.rst`). A soft blockage over those rows (commit
+  25ada75) brought the global route to +15.1 ps and the routed block to
+  -6.7 ps, and the router's time from 3 h 17 min to 1 h 8 min.
+- Hold at FF: run 19 reads -17.5 ps over 51 scan inputs of flops.
+- Slew: run 19 has 23 pins over 320 ps at SS (worst 363.5 ps).
+- Clocks: clock-pin slew passes on run 19. Port skew fails: 98 of 1,165
+  port registers, led by the coalescer's, arrive more than 45.5 ps after
+  the registers' mean at SS (worst 59.4 ps). The gated branches are lined
+  up with the latest of them, at 371 to 377 ps on placement wires against
+  sign-off's mean of 346.7 ps; what pulls the mean down has not been
+  measured.
 - `make eco` runs in four sessions (functional repair at SS and FF, then
-  hold at FF alone in each mode, then routing). On run 16 its first
-  session left one setup endpoint at -52.6 ps in the resizer's figure
-  (new nets timed without wires), no hold miss and 28 slew pins. Its
-  hold repairs chase the 15 ps margin: two of them ran to their buffer
-  bound with the worst slack unmoved for 200 and 529 buffers, and the
-  FF-only sessions buffered the fill inputs, a class that missed setup at
-  SS, which they do not load. Its routing session has never run to its end, so no ECO
-  has been routed or signed off.
+  hold at FF alone in each mode, then routing). On run 19 its first
+  session read sign-off's figures exactly before repair and left no
+  setup or hold miss and 5 slew pins in the resizer's figure (new nets
+  timed without wires); the FF-only sessions found nothing to repair.
+  Its routing session on run 19 had not ended when this was written, so
+  no ECO has been routed or signed off.
 - The Liberty views carry no OCV derate, so input setup and hold read
   better than sign-off's (`doc/integration.rst`).
 - The block is well over the cell estimate (runs/02_lane_count.rst,
