@@ -183,3 +183,38 @@ first session read the same figures as sign-off before repair::
 The FF-only hold sessions of both modes found nothing to repair. The
 sessions took 392, 136 and 127 s. The repaired figures are the
 resizer's, with new nets timed without wires.
+
+The routing session (``flow/eco_route.tcl``) stopped after 2,016 s, with
+a peak of 46.1 GB, in the router's first pass::
+
+   [ERROR DRT-1231] Pin u_coalesce.quad_line\[807\]$_DFF_P_/SE does not have access point
+
+The pin's instance was not one that the repair sessions changed by name,
+so its access was most likely blocked by a changed or added neighbour;
+this was not examined. No ECO database was written, routed or signed off.
+The session needs the wires of such pins' nets destroyed and the routing
+run again; that has not been written.
+
+Clock arrival by unit
+---------------------
+
+``scripts/arrival_by_unit.tcl`` on run 19's final database with sign-off's
+SS parasitics (from the ECO's extraction, ``signoff run --only
+parasitics``)::
+
+   arrival: all 16662 registers, mean 346.7 ps
+   arrival: g_lane[0]           656  mean  338.3  earliest  325.5  latest  358.6 ps
+   arrival: g_lane[1]           656  mean  331.8  earliest  326.0  latest  348.2 ps
+   arrival: u_addr             4261  mean  351.4  earliest  333.1  latest  382.2 ps
+   arrival: u_coalesce         3380  mean  353.4  earliest  336.3  latest  412.1 ps
+   arrival: u_data              592  mean  343.7  earliest  329.4  latest  393.6 ps
+   arrival: u_l2_fill           514  mean  380.0  earliest  363.2  latest  404.8 ps
+   arrival: u_queue            1090  mean  331.9  earliest  320.0  latest  350.6 ps
+   arrival: u_stage            2787  mean  348.8  earliest  335.2  latest  389.5 ps
+   arrival: u_tag              1497  mean  332.5  earliest  320.0  latest  355.4 ps
+
+(the smaller units are left out here). The spread inside the coalescer
+(336 to 412 ps) and the fill buffer's mean (380.0 ps, 33 ps after the
+mean of all registers) are as large as the offset between branches, so
+port skew needs the late leaves inside those branches found, not only
+the branches moved.

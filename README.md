@@ -140,8 +140,9 @@ Open (each sign-off item with its figure in `signoff/pending`):
   session read sign-off's figures exactly before repair and left no
   setup or hold miss and 5 slew pins in the resizer's figure (new nets
   timed without wires); the FF-only sessions found nothing to repair.
-  Its routing session on run 19 had not ended when this was written, so
-  no ECO has been routed or signed off.
+  Its routing session stopped in the router's first pass with DRT-1231
+  (a scan-enable pin without an access point), so no ECO has been
+  routed or signed off.
 - The Liberty views carry no OCV derate, so input setup and hold read
   better than sign-off's (`doc/integration.rst`).
 - The block is well over the cell estimate (runs/02_lane_count.rst,
