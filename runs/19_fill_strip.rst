@@ -189,9 +189,8 @@ a peak of 46.1 GB, in the router's first pass::
 
    [ERROR DRT-1231] Pin u_coalesce.quad_line\[807\]$_DFF_P_/SE does not have access point
 
-The pin's instance was not one that the repair sessions changed by name,
-so its access was most likely blocked by a changed or added neighbour;
-this was not examined. No ECO database was written, routed or signed off.
+Whether the repair sessions changed that instance or a neighbour of it
+was not examined. No ECO database was written, routed or signed off.
 The session needs the wires of such pins' nets destroyed and the routing
 run again; that has not been written.
 
