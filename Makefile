@@ -158,8 +158,24 @@ $(ECO)/eco_3.odb: $(ECO)/eco_2.odb
 	INPUT_DB=$< OUTPUT_DB=$@ CORNER=FF ECO_SDC=$(CURDIR)/flow/constraints/vtu_shift.sdc $(call ECO_STAGE,eco_3,eco_hold)
 	@! grep -E '$(UNMATCHED)|$(UNCONSTRAINED)' $(ECO)/logs/eco_3.log
 
+# The routing session is tried up to four times. After a stop on DRT-1231
+# (a pin without an access point) the pins that the log names are appended
+# to access_pins.txt, whose nets the next session unroutes (flow/eco_route.tcl).
+# A pin named a second time, or a fourth attempt, unroutes every signal net.
+# Any other failure ends the rule.
+ECO_ACCESS = DRT-1231\] Pin \S+ does not have access point
 $(ECO)/6_1_fill.odb: $(ECO)/eco_3.odb
-	INPUT_DB=$< OUTPUT_DB=$@ FILLER_LIST=$(ECO)/eco_1.fillers $(call ECO_STAGE,eco_route,eco_route)
+	rm -f $(ECO)/access_pins.txt
+	for attempt in 1 2 3 4; do \
+	  if INPUT_DB=$< OUTPUT_DB=$@ FILLER_LIST=$(ECO)/eco_1.fillers ECO_ACCESS_PINS=$(ECO)/access_pins.txt \
+	    $(call ECO_STAGE,eco_route,eco_route); then break; fi; \
+	  cp $(ECO)/logs/eco_route.log $(ECO)/logs/eco_route_$$attempt.log; \
+	  pins=$$(grep -oE '$(ECO_ACCESS)' $(ECO)/logs/eco_route.log | cut -d' ' -f3 | sort -u || true); \
+	  if [ -z "$$pins" ] || [ $$attempt = 4 ]; then echo "eco_route failed on attempt $$attempt"; exit 1; fi; \
+	  if [ $$attempt = 3 ] || grep -qxF -f <(echo "$$pins") $(ECO)/access_pins.txt 2>/dev/null; then \
+	    echo '*' >> $(ECO)/access_pins.txt; else echo "$$pins" >> $(ECO)/access_pins.txt; fi; \
+	  echo "eco_route: attempt $$attempt stopped on DRT-1231 at $$pins"; \
+	done
 	cp $(BUILD)/6_final.sdc $(ECO)/6_1_fill.sdc
 
 $(ECO)/6_final.gds: $(ECO)/6_1_fill.odb
