@@ -122,60 +122,67 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	cp $(BUILD)/6_final.v $(BUILD)/final.v
 
 # ECO on the routed block
-# Slew, setup and hold are repaired on the routed database against sign-off's
-# own parasitics, so sign-off first extracts the routed block as final.odb.
 # The ECO reads 6_final.odb, which it never overwrites, so a second run starts
-# from the routed block again. The first session repairs the functional mode
-# at SS and FF together, the next two repair hold at FF alone in each mode,
-# as sign-off times it, and the last routes the changed nets. The result
-# passes through ORFS's final report and GDS merge as 6_1_fill in a folder of
-# its own, and then becomes the final.odb, final.gds and final.v that
-# sign-off reads. A new route puts the routed block back into final.*.
+# from the routed block again. It has two parts, each routed and finished
+# in a folder of its own.
+# - The clock ECO (flow/eco_clock.tcl) moves the leaves of port registers
+#   that arrive late towards the mean arrival, on the global routes'
+#   estimate, and is routed and passed through ORFS's final report and GDS
+#   merge as 6_1_fill in build/vtu/eco_clock.
+# - Sign-off then extracts that block as final.odb, and the data ECO repairs
+#   slew, setup and hold against sign-off's own parasitics: the first session
+#   the functional mode at SS and FF together, the next two hold at FF alone
+#   in each mode, as sign-off times it; the last routes the changed nets.
+#   Its result becomes the final.odb, final.gds and final.v that sign-off
+#   reads. A new route puts the routed block back into final.*.
+# Routing sessions retry after DRT-1231 (flow/eco_route.sh).
 ECO = $(BUILD)/eco
 ECO_PATH = $(abspath $(ECO))
+CLOCK_ECO = $(BUILD)/eco_clock
+CLOCK_ECO_PATH = $(abspath $(CLOCK_ECO))
 ECO_EXTRACT ?= build/signoff/eco-extract
 ECO_SPEF = $(abspath $(ECO_EXTRACT))/parasitics
-inputs_eco = flow/budgets.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/constraints/vtu_func.sdc flow/constraints/vtu_shift.sdc
+inputs_eco_clock = flow/eco_clock.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_route.sh flow/constraints/vtu_func.sdc
+inputs_eco = flow/budgets.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/eco_route.sh flow/constraints/vtu_func.sdc flow/constraints/vtu_shift.sdc
 ECO_STAGE = $(STAGE_ENV) SPEF_DIR=$(ECO_SPEF) /usr/bin/time -f '$(1) %e s %M KB' -a -o $(BUILD)/logs/stage_times.txt \
-	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/$(2).tcl 2>&1 | tee $(ECO)/logs/$(1).log
+	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/$(2).tcl 2>&1 | tee $(3)/logs/$(1).log
+ECO_ROUTE = $(STAGE_ENV) OPENROAD=$(OPENROAD) NUM_CORES=$(NUM_CORES) STAGE_TIMES=$(BUILD)/logs/stage_times.txt flow/eco_route.sh
 
-$(ECO_EXTRACT)/parasitics/SS.spef: $(BUILD)/6_final.gds
-	cp $(BUILD)/6_final.odb $(BUILD)/final.odb
-	cp $(BUILD)/6_final.gds $(BUILD)/final.gds
+$(CLOCK_ECO)/eco_clock.odb: $(BUILD)/6_final.gds $(STAMPS)/eco_clock
+	rm -rf $(CLOCK_ECO)
+	@mkdir -p $(CLOCK_ECO)/logs $(BUILD)/logs
+	INPUT_DB=$(BUILD)/6_final.odb OUTPUT_DB=$@ $(call ECO_STAGE,eco_clock,eco_clock,$(CLOCK_ECO))
+	@! grep -E '$(UNMATCHED)|$(UNCONSTRAINED)' $(CLOCK_ECO)/logs/eco_clock.log
+
+$(CLOCK_ECO)/6_1_fill.odb: $(CLOCK_ECO)/eco_clock.odb
+	$(ECO_ROUTE) $(CLOCK_ECO) $< $(CLOCK_ECO)/eco_clock.fillers
+	cp $(BUILD)/6_final.sdc $(CLOCK_ECO)/6_1_fill.sdc
+
+$(CLOCK_ECO)/6_final.gds: $(CLOCK_ECO)/6_1_fill.odb
+	$(ORFS_BACKEND) RESULTS_DIR=$(CLOCK_ECO_PATH) LOG_DIR=$(CLOCK_ECO_PATH)/logs REPORTS_DIR=$(CLOCK_ECO_PATH)/reports do-6_report do-gds
+
+$(ECO_EXTRACT)/parasitics/SS.spef: $(CLOCK_ECO)/6_final.gds
+	cp $(CLOCK_ECO)/6_final.odb $(BUILD)/final.odb
+	cp $(CLOCK_ECO)/6_final.gds $(BUILD)/final.gds
+	cp $(CLOCK_ECO)/6_final.v $(BUILD)/final.v
 	signoff run signoff/vtu.toml --only parasitics --out $(ECO_EXTRACT)
 
 $(ECO)/eco_1.odb: $(ECO_EXTRACT)/parasitics/SS.spef $(STAMPS)/eco
 	rm -rf $(ECO)
 	@mkdir -p $(ECO)/logs $(BUILD)/logs
-	INPUT_DB=$(BUILD)/6_final.odb OUTPUT_DB=$@ $(call ECO_STAGE,eco_1,eco)
+	INPUT_DB=$(CLOCK_ECO)/6_final.odb OUTPUT_DB=$@ $(call ECO_STAGE,eco_1,eco,$(ECO))
 	@! grep -E '$(UNMATCHED)|$(UNCONSTRAINED)' $(ECO)/logs/eco_1.log
 
 $(ECO)/eco_2.odb: $(ECO)/eco_1.odb
-	INPUT_DB=$< OUTPUT_DB=$@ CORNER=FF ECO_SDC=$(CURDIR)/flow/constraints/vtu_func.sdc $(call ECO_STAGE,eco_2,eco_hold)
+	INPUT_DB=$< OUTPUT_DB=$@ CORNER=FF ECO_SDC=$(CURDIR)/flow/constraints/vtu_func.sdc $(call ECO_STAGE,eco_2,eco_hold,$(ECO))
 	@! grep -E '$(UNMATCHED)|$(UNCONSTRAINED)' $(ECO)/logs/eco_2.log
 
 $(ECO)/eco_3.odb: $(ECO)/eco_2.odb
-	INPUT_DB=$< OUTPUT_DB=$@ CORNER=FF ECO_SDC=$(CURDIR)/flow/constraints/vtu_shift.sdc $(call ECO_STAGE,eco_3,eco_hold)
+	INPUT_DB=$< OUTPUT_DB=$@ CORNER=FF ECO_SDC=$(CURDIR)/flow/constraints/vtu_shift.sdc $(call ECO_STAGE,eco_3,eco_hold,$(ECO))
 	@! grep -E '$(UNMATCHED)|$(UNCONSTRAINED)' $(ECO)/logs/eco_3.log
 
-# The routing session is tried up to four times. After a stop on DRT-1231
-# (a pin without an access point) the pins that the log names are appended
-# to access_pins.txt, whose nets the next session unroutes (flow/eco_route.tcl).
-# A pin named a second time, or a fourth attempt, unroutes every signal net.
-# Any other failure ends the rule.
-ECO_ACCESS = DRT-1231\] Pin \S+ does not have access point
 $(ECO)/6_1_fill.odb: $(ECO)/eco_3.odb
-	rm -f $(ECO)/access_pins.txt
-	for attempt in 1 2 3 4; do \
-	  if INPUT_DB=$< OUTPUT_DB=$@ FILLER_LIST=$(ECO)/eco_1.fillers ECO_ACCESS_PINS=$(ECO)/access_pins.txt \
-	    $(call ECO_STAGE,eco_route,eco_route); then break; fi; \
-	  cp $(ECO)/logs/eco_route.log $(ECO)/logs/eco_route_$$attempt.log; \
-	  pins=$$(grep -oE '$(ECO_ACCESS)' $(ECO)/logs/eco_route.log | cut -d' ' -f3 | sort -u || true); \
-	  if [ -z "$$pins" ] || [ $$attempt = 4 ]; then echo "eco_route failed on attempt $$attempt"; exit 1; fi; \
-	  if [ $$attempt = 3 ] || grep -qxF -f <(echo "$$pins") $(ECO)/access_pins.txt 2>/dev/null; then \
-	    echo '*' >> $(ECO)/access_pins.txt; else echo "$$pins" >> $(ECO)/access_pins.txt; fi; \
-	  echo "eco_route: attempt $$attempt stopped on DRT-1231 at $$pins"; \
-	done
+	$(ECO_ROUTE) $(ECO) $< $(ECO)/eco_1.fillers
 	cp $(BUILD)/6_final.sdc $(ECO)/6_1_fill.sdc
 
 $(ECO)/6_final.gds: $(ECO)/6_1_fill.odb
