@@ -135,7 +135,8 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 #   in each mode, as sign-off times it; the last routes the changed nets.
 #   Its result becomes the final.odb, final.gds and final.v that sign-off
 #   reads. A new route puts the routed block back into final.*.
-# Routing sessions retry after DRT-1231 (flow/eco_route.sh).
+# A routing session that stops on DRT-1231 runs once more with every signal
+# net unrouted (flow/eco_route.sh).
 ECO = $(BUILD)/eco
 ECO_PATH = $(abspath $(ECO))
 CLOCK_ECO = $(BUILD)/eco_clock
@@ -228,14 +229,14 @@ mode-timing:
 	done
 
 # Sign-off
-# The command runs in full on final.*, the routed block or its ECO, then the
-# project's own scripts. Each runs even when one before it failed, and the
-# target fails if any did. SIGNOFF_ARGS=--record records the figures.
+# The command runs in full on final.*, the ECO's result, then the project's
+# own scripts. Each runs even when one before it failed, and the target
+# fails if any did. SIGNOFF_ARGS=--record records the figures.
 FINAL_DB = $(BUILD)/final.odb
 FINAL_NETLIST = $(BUILD)/final.v
 
 SIGNOFF_ARGS ?=
-signoff: $(BUILD)/6_final.gds views
+signoff: $(ECO)/6_final.gds views
 	status=0; \
 	signoff run signoff/vtu.toml $(SIGNOFF_ARGS) || status=1; \
 	for target in check check-views scan-sim four-state idle-power; do \

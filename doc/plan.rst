@@ -610,16 +610,32 @@ open work.
 Routed ECO
 ----------
 
-The last slew, setup and hold misses are repaired on the routed block by a
-scripted ECO (``make eco``), timed against sign-off's own parasitics. The
-stage has sign-off extract the routed block first (``signoff run ...
---only parasitics`` into ``build/signoff/eco-extract``, or the folder given
-as ``ECO_EXTRACT``) and reads the SPEF of each corner loaded, with the SDC
-read between two reads of the SPEF, as sign-off does. It starts from
+The last port-skew, slew, setup and hold misses are repaired on the
+routed block by a scripted ECO (``make eco``) in two parts. It starts from
 ``6_final.odb``, which it never writes, so a second run starts from the
 routed block again rather than from the last ECO.
 
-The ECO runs in four OpenROAD sessions, each writing a database in
+The clock ECO (``flow/eco_clock.tcl``, in ``build/vtu/eco_clock``) comes
+first. Sign-off holds every register on a port path within 45.5 ps of the
+mean clock arrival, and on run 19 the fill buffer's registers under the
+north fill pins came 33 ps after it, because their leaf buffers hang on
+level-4 nets that run 50 to 110 um north from the middle of the die
+(runs/20_clock_eco.rst). The session times the block on the global
+routes' estimate, which put the fill buffer within 2 ps of the offset that
+extraction gives. A leaf with eight or more port registers more than 25
+ps after the mean gets a BUFx16f of its own at the centre of its group of
+leaves, fed from the net at the input of its parent buffer (repair
+buffers named ``wire*`` passed over), and buffers left without loads go.
+A single late port register moves to the nearest leaf of the same clock
+gate, within 45 um, whose registers arrive within 10 ps of the mean. The
+edited nets are routed, finished and extracted before the data ECO, so
+that the data ECO repairs against the clock as routed.
+
+The data ECO then has sign-off extract the clock ECO's block (``signoff
+run ... --only parasitics`` into ``build/signoff/eco-extract``, or the
+folder given as ``ECO_EXTRACT``) and reads the SPEF of each corner
+loaded, with the SDC read between two reads of the SPEF, as sign-off
+does. It runs in four OpenROAD sessions, each writing a database in
 ``build/vtu/eco``:
 
 ==============  =========================================  ===================
@@ -652,8 +668,8 @@ on any routing violation or antenna left after five passes, and on an
 unrouted net. Its result passes through ORFS's final report and GDS merge
 in ``build/vtu/eco`` and is copied to ``final.odb``, ``final.gds`` and
 ``final.v``, which sign-off and our own scripts read. ``make signoff``
-does not call the ECO. We run ``make eco`` first, and a new route puts
-the routed block back into ``final.*``.
+builds the ECO before the views and the sign-off run, and a new route
+puts the routed block back into ``final.*`` until the ECO has run again.
 
 The resizer times the nets it changes without wires, because the
 placement estimate cannot be mixed with a SPEF, and a later session sees
@@ -670,9 +686,18 @@ beside spacing markers that a reloaded database shows even without an
 edit. On run 06 the router reached 38.7 GB a fifth of the way through its
 first pass on four threads, and the flow's route of run 09 peaked at
 44.8 GB. Before routing, the stage therefore waits until its own memory
-and the free memory add up to 44 GB, and fails after two hours. The experiments also showed that the global router's
-incremental pass is needed: nets whose wires are destroyed by hand get no
-guides and are left unrouted without a warning.
+and the free memory add up to 44 GB, and fails after two hours.
+
+On run 19 the router stopped ten minutes into its first pass with
+DRT-1231, a pin without an access point, at the scan enable of a flop
+that the ECO had neither moved nor rewired. With the wires of that pin's
+neighbourhood destroyed, the next attempt passed it and stopped two
+passes later at the scan input of another untouched flop. After such a
+stop, ``flow/eco_route.sh`` therefore runs the routing session once more
+with every signal wire destroyed, so that the block is routed again from
+its guides. Clock nets keep their wires. The experiments also showed that
+the global router's incremental pass is needed: nets whose wires are
+destroyed by hand get no guides and are left unrouted without a warning.
 
 Protocol models
 ---------------

@@ -7,66 +7,25 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Pins without an access point
-# The router can stop in its first pass with DRT-1231, a pin without an
-# access point, on a net that the ECO did not touch (run 19:
-# u_coalesce.quad_line[807]/SE). The make rule then appends the pin to
-# ECO_ACCESS_PINS and starts this session again, which destroys the wires of
-# every signal net on that pin's cell and on the cells within 1 um of it, so
-# that the router finds the pin's access points without the old wires and
-# takes those nets afresh from their guides. A line '*' destroys every signal
-# wire: the block is then routed again from its guides. Clock nets keep their
-# wires either way.
-proc destroy_wire {net} {
-  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} {
-    return 0
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return 0
-  }
-  odb::dbWire_destroy $wire
-  return 1
-}
+# The router can stop with DRT-1231, a pin without an access point, on a net
+# that the ECO did not touch, and on run 19 a second pin stopped it two
+# passes later once the first one's neighbourhood had been unrouted. After
+# such a stop flow/eco_route.sh names the pins in ECO_ACCESS_PINS, and this
+# session destroys every signal wire, so that the block is routed again
+# from its guides. Clock nets keep their wires.
 if {[info exists ::env(ECO_ACCESS_PINS)] && [file exists $::env(ECO_ACCESS_PINS)]} {
   set channel [open $::env(ECO_ACCESS_PINS)]
-  set names [split [string trim [read $channel]] \n]
+  puts "eco: earlier attempts stopped at [string trim [read $channel]]"
   close $channel
   set destroyed 0
-  if {"*" in $names} {
-    foreach net [$block getNets] {
-      incr destroyed [destroy_wire $net]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
     }
-    puts "eco: every signal wire destroyed ($destroyed nets); routing from the guides"
-  } else {
-    foreach name $names {
-      if {![regexp {^(.+)/([^/]+)$} $name -> instance_name pin_name]} {
-        error "eco: unparsed pin name '$name' in $::env(ECO_ACCESS_PINS)"
-      }
-      set instance [$block findInst $instance_name]
-      if {$instance eq "NULL" || [$instance findITerm $pin_name] eq "NULL"} {
-        error "eco: no pin $name in the database"
-      }
-      set box [$instance getBBox]
-      set reach [expr {[$block getDbUnitsPerMicron]}]
-      set cells 0
-      foreach other [$block getInsts] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach ||
-            [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
-          continue
-        }
-        incr cells
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL"} {
-            incr destroyed [destroy_wire $net]
-          }
-        }
-      }
-      puts "eco: signal wires destroyed on $cells cells at and around $name"
-    }
-    puts "eco: $destroyed nets without wires for [llength $names] pins without access point"
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
+  puts "eco: every signal wire destroyed ($destroyed nets); routing from the guides"
 }
 
 # Detailed routing
