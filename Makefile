@@ -123,67 +123,68 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 
 # ECO on the routed block
 # The ECO reads 6_final.odb, which it never overwrites, so a second run starts
-# from the routed block again. It has two parts, each routed and finished
-# in a folder of its own.
-# - The clock ECO (flow/eco_clock.tcl) moves the leaves of port registers
-#   that arrive late towards the mean arrival, on the global routes'
-#   estimate, and is routed and passed through ORFS's final report and GDS
-#   merge as 6_1_fill in build/vtu/eco_clock.
-# - Sign-off then extracts that block as final.odb, and the data ECO repairs
-#   slew, setup and hold against sign-off's own parasitics: the first session
-#   the functional mode at SS and FF together, the next two hold at FF alone
-#   in each mode, as sign-off times it; the last routes the changed nets.
-#   Its result becomes the final.odb, final.gds and final.v that sign-off
-#   reads. A new route puts the routed block back into final.*.
-# A routing session that stops on DRT-1231 runs once more with every signal
-# net unrouted (flow/eco_route.sh).
+# from the routed block again. Sign-off first extracts the routed block as
+# final.odb. The clock ECO (flow/eco_clock.tcl) then moves the leaves of
+# port registers that arrive late towards the mean arrival, judged on the
+# global routes' estimate, and writes that estimate of the nets it changed.
+# The data ECO repairs slew, setup and hold against sign-off's parasitics
+# of the other nets and that estimate: the first session the functional
+# mode at SS and FF together, the next two hold at FF alone in each mode,
+# as sign-off times it. The last session routes the changed nets of both.
+# The result passes through ORFS's final report and GDS merge as 6_1_fill
+# in a folder of its own, and then becomes the final.odb, final.gds and
+# final.v that sign-off reads. A new route puts the routed block back into
+# final.*.
 ECO = $(BUILD)/eco
 ECO_PATH = $(abspath $(ECO))
-CLOCK_ECO = $(BUILD)/eco_clock
-CLOCK_ECO_PATH = $(abspath $(CLOCK_ECO))
 ECO_EXTRACT ?= build/signoff/eco-extract
-ECO_SPEF = $(abspath $(ECO_EXTRACT))/parasitics
-inputs_eco_clock = flow/eco_clock.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_route.sh flow/constraints/vtu_func.sdc
-inputs_eco = flow/budgets.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/eco_route.sh flow/constraints/vtu_func.sdc flow/constraints/vtu_shift.sdc
-ECO_STAGE = $(STAGE_ENV) SPEF_DIR=$(ECO_SPEF) /usr/bin/time -f '$(1) %e s %M KB' -a -o $(BUILD)/logs/stage_times.txt \
-	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/$(2).tcl 2>&1 | tee $(3)/logs/$(1).log
-ECO_ROUTE = $(STAGE_ENV) OPENROAD=$(OPENROAD) NUM_CORES=$(NUM_CORES) STAGE_TIMES=$(BUILD)/logs/stage_times.txt flow/eco_route.sh
+ECO_SPEF = $(ECO_PATH)/spef
+inputs_eco = flow/budgets.tcl flow/eco_clock.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_hold.tcl flow/eco_route.tcl \
+	flow/eco_route.sh flow/spef_nets.py flow/constraints/vtu_func.sdc flow/constraints/vtu_shift.sdc
+ECO_STAGE = $(STAGE_ENV) SPEF_DIR=$(ECO_SPEF) CLOCK_SPEF=$(ECO_SPEF)/clock.spef \
+	/usr/bin/time -f '$(1) %e s %M KB' -a -o $(BUILD)/logs/stage_times.txt \
+	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/$(2).tcl 2>&1 | tee $(ECO)/logs/$(1).log
 
-$(CLOCK_ECO)/eco_clock.odb: $(BUILD)/6_final.gds $(STAMPS)/eco_clock
-	rm -rf $(CLOCK_ECO)
-	@mkdir -p $(CLOCK_ECO)/logs $(BUILD)/logs
-	INPUT_DB=$(BUILD)/6_final.odb OUTPUT_DB=$@ $(call ECO_STAGE,eco_clock,eco_clock,$(CLOCK_ECO))
-	@! grep -E '$(UNMATCHED)|$(UNCONSTRAINED)' $(CLOCK_ECO)/logs/eco_clock.log
-
-$(CLOCK_ECO)/6_1_fill.odb: $(CLOCK_ECO)/eco_clock.odb
-	$(ECO_ROUTE) $(CLOCK_ECO) $< $(CLOCK_ECO)/eco_clock.fillers
-	cp $(BUILD)/6_final.sdc $(CLOCK_ECO)/6_1_fill.sdc
-
-$(CLOCK_ECO)/6_final.gds: $(CLOCK_ECO)/6_1_fill.odb
-	$(ORFS_BACKEND) RESULTS_DIR=$(CLOCK_ECO_PATH) LOG_DIR=$(CLOCK_ECO_PATH)/logs REPORTS_DIR=$(CLOCK_ECO_PATH)/reports do-6_report do-gds
-
-$(ECO_EXTRACT)/parasitics/SS.spef: $(CLOCK_ECO)/6_final.gds
-	cp $(CLOCK_ECO)/6_final.odb $(BUILD)/final.odb
-	cp $(CLOCK_ECO)/6_final.gds $(BUILD)/final.gds
-	cp $(CLOCK_ECO)/6_final.v $(BUILD)/final.v
+$(ECO_EXTRACT)/parasitics/SS.spef: $(BUILD)/6_final.gds
+	cp $(BUILD)/6_final.odb $(BUILD)/final.odb
+	cp $(BUILD)/6_final.gds $(BUILD)/final.gds
 	signoff run signoff/vtu.toml --only parasitics --out $(ECO_EXTRACT)
 
-$(ECO)/eco_1.odb: $(ECO_EXTRACT)/parasitics/SS.spef $(STAMPS)/eco
+$(ECO)/eco_clock.odb: $(ECO_EXTRACT)/parasitics/SS.spef $(STAMPS)/eco
 	rm -rf $(ECO)
 	@mkdir -p $(ECO)/logs $(BUILD)/logs
-	INPUT_DB=$(CLOCK_ECO)/6_final.odb OUTPUT_DB=$@ $(call ECO_STAGE,eco_1,eco,$(ECO))
+	INPUT_DB=$(BUILD)/6_final.odb OUTPUT_DB=$@ $(call ECO_STAGE,eco_clock,eco_clock)
+	@! grep -E '$(UNMATCHED)|$(UNCONSTRAINED)' $(ECO)/logs/eco_clock.log
+
+# Sign-off's three corners share one set of extraction rules, and so does
+# the estimate.
+$(ECO_SPEF)/clock.spef: $(ECO)/eco_clock.odb
+	@mkdir -p $(ECO_SPEF)
+	cat $(ECO)/eco_clock.nets $(ECO)/eco_clock.removed > $(ECO)/eco_clock.dropped
+	for corner in SS FF; do \
+	  flow/spef_nets.py drop $(ECO)/eco_clock.dropped $(ECO_EXTRACT)/parasitics/$$corner.spef $(ECO_SPEF)/$$corner.spef; \
+	done
+	flow/spef_nets.py keep $(ECO)/eco_clock.nets $(ECO)/eco_clock.spef $@
+
+$(ECO)/eco_1.odb: $(ECO_SPEF)/clock.spef
+	INPUT_DB=$(ECO)/eco_clock.odb OUTPUT_DB=$@ $(call ECO_STAGE,eco_1,eco)
 	@! grep -E '$(UNMATCHED)|$(UNCONSTRAINED)' $(ECO)/logs/eco_1.log
 
 $(ECO)/eco_2.odb: $(ECO)/eco_1.odb
-	INPUT_DB=$< OUTPUT_DB=$@ CORNER=FF ECO_SDC=$(CURDIR)/flow/constraints/vtu_func.sdc $(call ECO_STAGE,eco_2,eco_hold,$(ECO))
+	INPUT_DB=$< OUTPUT_DB=$@ CORNER=FF ECO_SDC=$(CURDIR)/flow/constraints/vtu_func.sdc $(call ECO_STAGE,eco_2,eco_hold)
 	@! grep -E '$(UNMATCHED)|$(UNCONSTRAINED)' $(ECO)/logs/eco_2.log
 
 $(ECO)/eco_3.odb: $(ECO)/eco_2.odb
-	INPUT_DB=$< OUTPUT_DB=$@ CORNER=FF ECO_SDC=$(CURDIR)/flow/constraints/vtu_shift.sdc $(call ECO_STAGE,eco_3,eco_hold,$(ECO))
+	INPUT_DB=$< OUTPUT_DB=$@ CORNER=FF ECO_SDC=$(CURDIR)/flow/constraints/vtu_shift.sdc $(call ECO_STAGE,eco_3,eco_hold)
 	@! grep -E '$(UNMATCHED)|$(UNCONSTRAINED)' $(ECO)/logs/eco_3.log
 
+# A routing session that stops on DRT-1231 runs once more with every signal
+# net unrouted (flow/eco_route.sh); ECO_FULL_ROUTE=1 starts with that. The
+# clock ECO took the fillers out, so its list puts them back.
+ECO_FULL_ROUTE ?= 0
 $(ECO)/6_1_fill.odb: $(ECO)/eco_3.odb
-	$(ECO_ROUTE) $(ECO) $< $(ECO)/eco_1.fillers
+	$(STAGE_ENV) OPENROAD=$(OPENROAD) NUM_CORES=$(NUM_CORES) STAGE_TIMES=$(BUILD)/logs/stage_times.txt \
+	ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) flow/eco_route.sh $(ECO) $< $(ECO)/eco_clock.fillers
 	cp $(BUILD)/6_final.sdc $(ECO)/6_1_fill.sdc
 
 $(ECO)/6_final.gds: $(ECO)/6_1_fill.odb

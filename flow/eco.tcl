@@ -12,18 +12,6 @@ unset_case_analysis [get_ports {scan_mode scan_en}]
 report_misses before
 eco_snapshot
 
-# Fillers
-# The last session puts them back with the same masters.
-set filler_masters {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] eq "CORE_SPACER"} { dict set filler_masters [$master getName] 1 }
-}
-set channel [open [file rootname $::env(OUTPUT_DB)].fillers w]
-puts $channel [lsort [dict keys $filler_masters]]
-close $channel
-remove_fillers
-
 # Repair
 # The resizer times the nets it changes without wires (EST-0027), because a
 # placement estimate cannot be mixed with the SPEF (EST-0104). New hold

@@ -12,8 +12,8 @@
 # mean. It times the block on the global routes' estimate, which put the
 # fill buffer 31.4 ps after the mean on run 19's global route against 33.3
 # ps on the extracted block, and reports the registers before and after.
-# The edited nets are routed by the next session; the data ECO then repairs
-# against a new extraction.
+# The data ECO then repairs against sign-off's extraction of the other nets
+# and this estimate of the edited ones, and routes both in one session.
 
 source [file join [file dirname [info script]] eco_common.tcl]
 eco_libraries {slow SS}
@@ -181,6 +181,7 @@ foreach net [$block getNets] {
 
 set repeaters 0
 set moved 0
+set removed_nets {}
 dict for {leaf_name late_names} $leaves {
   set net [$block findNet $leaf_name]
   set leaf [driver $net]
@@ -267,6 +268,7 @@ if {[info exists sourced]} {
         if {$old_driver eq "NULL" || ![regexp {^BUF} [[$old_driver getMaster] getName]]} break
         set above [input_net $old_driver]
         puts "eco_clock: [$old_driver getName] has no loads left and is removed"
+        lappend removed_nets [$old getName]
         odb::dbInst_destroy $old_driver
         odb::dbNet_destroy $old
         set old $above
@@ -279,8 +281,18 @@ if {[info exists sourced]} {
 }
 puts "eco_clock: $repeaters leaf buffers fed anew, $moved registers moved"
 
-eco_legalize_and_release
+set changed_nets [eco_legalize_and_release]
 global_route -end_incremental
-estimate_parasitics -global_routing
+set base [file rootname $::env(OUTPUT_DB)]
+estimate_parasitics -global_routing -spef_file $base.spef
 report_arrivals after $ports
 write_db $::env(OUTPUT_DB)
+
+# Nets for the data ECO's parasitics
+# It reads sign-off's extraction without the changed and removed nets, and
+# this session's estimate of the changed ones.
+foreach {suffix names} [list nets $changed_nets removed $removed_nets] {
+  set channel [open $base.$suffix w]
+  puts $channel [join $names \n]
+  close $channel
+}

@@ -27,13 +27,19 @@ proc eco_libraries {corners} {
 # Sign-off parasitics
 # Sign-off writes its SPEF with its own divider, which the reader has to be
 # told. Nets that an earlier session rerouted have no wires yet, and so no
-# parasitics.
+# parasitics, except the clock ECO's, whose global routes' estimate comes
+# from CLOCK_SPEF.
 proc eco_read_spef {corners} {
   dict for {corner tag} $corners {
-    set spef $::env(SPEF_DIR)/$tag.spef
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-    read_spef -corner $corner $spef
-    sta::set_path_divider /
+    set files [list $::env(SPEF_DIR)/$tag.spef]
+    if {[info exists ::env(CLOCK_SPEF)]} {
+      lappend files $::env(CLOCK_SPEF)
+    }
+    foreach spef $files {
+      sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+      read_spef -corner $corner $spef
+      sta::set_path_divider /
+    }
   }
 }
 
@@ -201,4 +207,5 @@ proc eco_legalize_and_release {} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   puts "eco: [dict size $rerouted] nets to route again"
+  return [dict keys $rerouted]
 }

@@ -7,7 +7,8 @@
 #
 # After a stop on DRT-1231 (a pin without an access point) the pins that the
 # log names go to FOLDER/access_pins.txt, and the second session routes every
-# signal net again from its guides. Any other failure ends the stage.
+# signal net again from its guides. With ECO_FULL_ROUTE=1 the first session
+# does so. Any other failure ends the stage.
 set -euo pipefail
 folder=$1
 input=$2
@@ -15,6 +16,9 @@ fillers=$3
 pins_file=$folder/access_pins.txt
 log=$folder/logs/eco_route.log
 rm -f "$pins_file"
+if [[ ${ECO_FULL_ROUTE:-0} == 1 ]]; then
+  echo "ECO_FULL_ROUTE=1" > "$pins_file"
+fi
 mkdir -p "$folder/logs"
 for attempt in 1 2; do
   if INPUT_DB=$input OUTPUT_DB=$folder/6_1_fill.odb FILLER_LIST=$fillers ECO_ACCESS_PINS=$pins_file \
