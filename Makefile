@@ -141,8 +141,7 @@ ECO_EXTRACT ?= build/signoff/eco-extract
 ECO_SPEF = $(ECO_PATH)/spef
 inputs_eco = flow/budgets.tcl flow/eco_clock.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_hold.tcl flow/eco_route.tcl \
 	flow/eco_route.sh flow/spef_nets.py flow/constraints/vtu_func.sdc flow/constraints/vtu_shift.sdc
-ECO_STAGE = $(STAGE_ENV) SPEF_DIR=$(ECO_SPEF) CLOCK_SPEF=$(ECO_SPEF)/clock.spef \
-	/usr/bin/time -f '$(1) %e s %M KB' -a -o $(BUILD)/logs/stage_times.txt \
+ECO_STAGE = $(STAGE_ENV) SPEF_DIR=$(ECO_SPEF) /usr/bin/time -f '$(1) %e s %M KB' -a -o $(BUILD)/logs/stage_times.txt \
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/$(2).tcl 2>&1 | tee $(ECO)/logs/$(1).log
 
 $(ECO_EXTRACT)/parasitics/SS.spef: $(BUILD)/6_final.gds
@@ -158,15 +157,14 @@ $(ECO)/eco_clock.odb: $(ECO_EXTRACT)/parasitics/SS.spef $(STAMPS)/eco
 
 # Sign-off's three corners share one set of extraction rules, and so does
 # the estimate.
-$(ECO_SPEF)/clock.spef: $(ECO)/eco_clock.odb
+$(ECO_SPEF)/FF.spef: $(ECO)/eco_clock.odb
 	@mkdir -p $(ECO_SPEF)
-	cat $(ECO)/eco_clock.nets $(ECO)/eco_clock.removed > $(ECO)/eco_clock.dropped
 	for corner in SS FF; do \
-	  flow/spef_nets.py drop $(ECO)/eco_clock.dropped $(ECO_EXTRACT)/parasitics/$$corner.spef $(ECO_SPEF)/$$corner.spef; \
+	  flow/spef_nets.py $(ECO)/eco_clock.nets $(ECO)/eco_clock.removed $(ECO_EXTRACT)/parasitics/$$corner.spef \
+	    $(ECO)/eco_clock.spef $(ECO_SPEF)/$$corner.spef; \
 	done
-	flow/spef_nets.py keep $(ECO)/eco_clock.nets $(ECO)/eco_clock.spef $@
 
-$(ECO)/eco_1.odb: $(ECO_SPEF)/clock.spef
+$(ECO)/eco_1.odb: $(ECO_SPEF)/FF.spef
 	INPUT_DB=$(ECO)/eco_clock.odb OUTPUT_DB=$@ $(call ECO_STAGE,eco_1,eco)
 	@! grep -E '$(UNMATCHED)|$(UNCONSTRAINED)' $(ECO)/logs/eco_1.log
 

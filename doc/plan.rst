@@ -615,32 +615,38 @@ routed block by a scripted ECO (``make eco``) in two parts. It starts from
 ``6_final.odb``, which it never writes, so a second run starts from the
 routed block again rather than from the last ECO.
 
-The clock ECO (``flow/eco_clock.tcl``, in ``build/vtu/eco_clock``) comes
-first. Sign-off holds every register on a port path within 45.5 ps of the
-mean clock arrival, and on run 19 the fill buffer's registers under the
-north fill pins came 33 ps after it, because their leaf buffers hang on
-level-4 nets that run 50 to 110 um north from the middle of the die
-(runs/20_clock_eco.rst). The session times the block on the global
-routes' estimate, which put the fill buffer within 2 ps of the offset that
-extraction gives. A leaf with eight or more port registers more than 25
-ps after the mean gets a BUFx16f of its own at the centre of its group of
-leaves, fed from the net at the input of its parent buffer (repair
-buffers named ``wire*`` passed over), and buffers left without loads go.
-A single late port register moves to the nearest leaf of the same clock
-gate, within 45 um, whose registers arrive within 10 ps of the mean. The
-edited nets are routed, finished and extracted before the data ECO, so
-that the data ECO repairs against the clock as routed.
+The clock ECO (``flow/eco_clock.tcl``) comes first. Sign-off holds every
+register on a port path within 45.5 ps of the mean clock arrival, and on
+run 19 the fill buffer's registers under the north fill pins came 33 ps
+after it, because their leaf buffers hang on level-4 nets that run 50 to
+110 um north from the middle of the die (runs/20_clock_eco.rst). The
+session times the block on the global routes' estimate, which put the
+fill buffer within 2 ps of the offset that extraction gives. A leaf with
+eight or more port registers more than 25 ps after the mean gets a
+BUFx16f of its own at the centre of its group of leaves, fed from the net
+at the input of its parent buffer (repair buffers named ``wire*`` passed
+over), and buffers left without loads go. A single late port register
+moves to the nearest leaf of the same clock gate, within 45 um, whose
+registers arrive within 10 ps of the mean. The session writes the
+estimate of the nets it changed as a SPEF.
 
-The data ECO then has sign-off extract the clock ECO's block (``signoff
-run ... --only parasitics`` into ``build/signoff/eco-extract``, or the
-folder given as ``ECO_EXTRACT``) and reads the SPEF of each corner
-loaded, with the SDC read between two reads of the SPEF, as sign-off
-does. It runs in four OpenROAD sessions, each writing a database in
-``build/vtu/eco``:
+The data ECO times against sign-off's extraction of the routed block,
+made before the clock ECO (``signoff run ... --only parasitics`` into
+``build/signoff/eco-extract``, or the folder given as ``ECO_EXTRACT``).
+``flow/spef_nets.py`` replaces the clock ECO's nets in that extraction by
+their estimate, in one file, since a second ``read_spef`` drops what the
+first annotated (the first try read two files and timed every other net
+without wires). Each session reads it with the SDC read between two reads
+of the SPEF, as sign-off does. The data ECO
+runs in four OpenROAD sessions, each writing a database in
+``build/vtu/eco``, and its routing session routes the clock ECO's nets
+too:
 
 ==============  =========================================  ===================
 Session         Repairs                                    Loaded
 ==============  =========================================  ===================
+``eco_clock``   leaves of late port registers              SS, ``func``,
+                                                           estimated wires
 ``eco_1``       slew and capacitance with 10% in hand,     SS and FF, ``func``
                 setup with 10 ps, hold with 15 ps          with scan freed
 ``eco_2``       hold with 15 ps                            FF, ``func``

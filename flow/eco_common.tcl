@@ -27,19 +27,14 @@ proc eco_libraries {corners} {
 # Sign-off parasitics
 # Sign-off writes its SPEF with its own divider, which the reader has to be
 # told. Nets that an earlier session rerouted have no wires yet, and so no
-# parasitics, except the clock ECO's, whose global routes' estimate comes
-# from CLOCK_SPEF.
+# parasitics. The clock ECO's nets carry the global routes' estimate
+# (flow/spef_nets.py).
 proc eco_read_spef {corners} {
   dict for {corner tag} $corners {
-    set files [list $::env(SPEF_DIR)/$tag.spef]
-    if {[info exists ::env(CLOCK_SPEF)]} {
-      lappend files $::env(CLOCK_SPEF)
-    }
-    foreach spef $files {
-      sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-      read_spef -corner $corner $spef
-      sta::set_path_divider /
-    }
+    set spef $::env(SPEF_DIR)/$tag.spef
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    read_spef -corner $corner $spef
+    sta::set_path_divider /
   }
 }
 

@@ -1,67 +1,131 @@
 #!/usr/bin/env python3
-"""Copy a SPEF file with the named nets dropped or with only those nets kept.
+"""Replace some nets of a SPEF file by another SPEF file's version of them.
 
-The ECO reads sign-off's extraction without the nets that the clock ECO
-changed, and the global routes' estimate of those nets alone.
+The ECO times the block on sign-off's extraction, in which the nets that the
+clock ECO changed or removed are replaced by the global routes' estimate of
+the changed ones. OpenSTA's read_spef drops what an earlier read annotated,
+so the two have to be one file. The estimate's values are converted to the
+units of the extraction, whose name map the copied nets do not use.
 """
 
 import argparse
 import sys
 
+UNITS = {"FS": 1e-15, "PS": 1e-12, "NS": 1e-9, "FF": 1e-15, "PF": 1e-12, "NF": 1e-9,
+         "OHM": 1.0, "KOHM": 1e3, "MOHM": 1e6}
 
-def net_names(path):
+
+def read_names(path):
     with open(path) as handle:
-        names = {line.strip().replace("\\", "") for line in handle if line.strip()}
-    if not names:
-        sys.exit(f"spef_nets: no net names in {path}")
-    return names
+        return {line.strip().replace("\\", "") for line in handle if line.strip()}
+
+
+def units(path):
+    found = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*D_NET"):
+                break
+            fields = line.split()
+            if fields and fields[0] in ("*C_UNIT", "*R_UNIT"):
+                found[fields[0]] = float(fields[1]) * UNITS[fields[2].upper()]
+    if len(found) != 2:
+        sys.exit(f"spef_nets: no *C_UNIT or *R_UNIT in {path}")
+    return found
+
+
+def blocks(path):
+    """The *D_NET blocks of a file, with each net's name without escapes."""
+    name_map = {}
+    block = None
+    with open(path) as handle:
+        for line in handle:
+            if block is None:
+                fields = line.split(maxsplit=1)
+                if len(fields) == 2 and fields[0][1:].isdigit() and fields[0].startswith("*"):
+                    name_map[fields[0]] = fields[1].strip()
+                if line.startswith("*D_NET"):
+                    key = line.split()[1]
+                    block = [name_map.get(key, key).replace("\\", ""), [line]]
+                continue
+            block[1].append(line)
+            if line.startswith("*END"):
+                yield block
+                block = None
+
+
+def scaled(lines, cap_factor, res_factor):
+    section = None
+    out = []
+    for line in lines:
+        fields = line.split()
+        if fields and fields[0].startswith("*"):
+            section = fields[0]
+            if section == "*D_NET":
+                fields[2] = f"{float(fields[2]) * cap_factor:.6g}"
+                line = " ".join(fields) + "\n"
+        elif fields and section in ("*CAP", "*RES"):
+            factor = cap_factor if section == "*CAP" else res_factor
+            fields[-1] = f"{float(fields[-1]) * factor:.6g}"
+            line = " ".join(fields) + "\n"
+        out.append(line)
+    return out
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("mode", choices=["drop", "keep"])
-    parser.add_argument("nets", help="file with one net name a line")
-    parser.add_argument("source")
+    parser.add_argument("changed", help="nets to take from the estimate, one a line")
+    parser.add_argument("removed", help="nets that no longer exist, one a line")
+    parser.add_argument("extraction")
+    parser.add_argument("estimate")
     parser.add_argument("target")
     args = parser.parse_args()
 
-    wanted = net_names(args.nets)
+    changed = read_names(args.changed)
+    dropped = changed | read_names(args.removed)
+    if not changed:
+        sys.exit(f"spef_nets: no net names in {args.changed}")
+    target_units = units(args.extraction)
+    source_units = units(args.estimate)
+    cap_factor = source_units["*C_UNIT"] / target_units["*C_UNIT"]
+    res_factor = source_units["*R_UNIT"] / target_units["*R_UNIT"]
+
+    estimated = {name: lines for name, lines in blocks(args.estimate) if name in changed}
+    missing = changed - set(estimated)
+    if missing:
+        sys.exit(f"spef_nets: {len(missing)} nets not in {args.estimate}, such as {sorted(missing)[0]}")
+
     name_map = {}
     in_map = False
     copying = True
-    found = set()
-    nets_seen = 0
-    with open(args.source) as source, open(args.target, "w") as target:
+    kept = 0
+    left_out = 0
+    with open(args.extraction) as source, open(args.target, "w") as target:
         for line in source:
             if line.startswith("*NAME_MAP"):
                 in_map = True
-            elif in_map and line.startswith("*") and not line.startswith("*D_NET"):
+            elif in_map and not line.startswith("*D_NET"):
                 fields = line.split(maxsplit=1)
-                if len(fields) == 2 and fields[0][1:].isdigit():
+                if len(fields) == 2 and fields[0].startswith("*") and fields[0][1:].isdigit():
                     name_map[fields[0]] = fields[1].strip().replace("\\", "")
-                else:
-                    in_map = False
-
             if line.startswith("*D_NET"):
                 in_map = False
-                nets_seen += 1
                 key = line.split()[1]
-                name = name_map.get(key, key.replace("\\", ""))
-                listed = name in wanted
-                if listed:
-                    found.add(name)
-                copying = listed if args.mode == "keep" else not listed
+                copying = name_map.get(key, key.replace("\\", "")) not in dropped
+                kept += copying
+                left_out += not copying
             if copying:
                 target.write(line)
             if line.startswith("*END"):
                 copying = True
+        for name in sorted(estimated):
+            target.write("\n")
+            target.writelines(scaled(estimated[name], cap_factor, res_factor))
 
-    if nets_seen == 0:
-        sys.exit(f"spef_nets: no *D_NET in {args.source}")
-    missing = wanted - found
-    if args.mode == "keep" and missing:
-        sys.exit(f"spef_nets: {len(missing)} nets not in {args.source}, such as {sorted(missing)[0]}")
-    print(f"spef_nets: {args.mode} {len(found)} of {len(wanted)} nets, {nets_seen} nets in {args.source}")
+    if kept == 0:
+        sys.exit(f"spef_nets: no *D_NET in {args.extraction}")
+    print(f"spef_nets: {kept} nets kept and {left_out} left out of {args.extraction}, "
+          f"{len(estimated)} added from {args.estimate}")
 
 
 if __name__ == "__main__":
