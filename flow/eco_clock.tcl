@@ -268,7 +268,7 @@ if {[info exists sourced]} {
         if {$old_driver eq "NULL" || ![regexp {^BUF} [[$old_driver getMaster] getName]]} break
         set above [input_net $old_driver]
         puts "eco_clock: [$old_driver getName] has no loads left and is removed"
-        lappend removed_nets [$old getName]
+        lappend removed_nets [$old getName] [$old_driver getName]
         odb::dbInst_destroy $old_driver
         odb::dbNet_destroy $old
         set old $above
@@ -289,8 +289,8 @@ report_arrivals after $ports
 write_db $::env(OUTPUT_DB)
 
 # Nets for the data ECO's parasitics
-# It reads sign-off's extraction without the changed and removed nets, and
-# this session's estimate of the changed ones.
+# It reads sign-off's extraction with the changed nets replaced by this
+# session's estimate, and without the removed nets and buffers.
 foreach {suffix names} [list nets $changed_nets removed $removed_nets] {
   set channel [open $base.$suffix w]
   puts $channel [join $names \n]

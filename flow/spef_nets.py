@@ -75,7 +75,7 @@ def scaled(lines, cap_factor, res_factor):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("changed", help="nets to take from the estimate, one a line")
-    parser.add_argument("removed", help="nets that no longer exist, one a line")
+    parser.add_argument("removed", help="nets and cells that no longer exist, one a line")
     parser.add_argument("extraction")
     parser.add_argument("estimate")
     parser.add_argument("target")
@@ -95,13 +95,27 @@ def main():
     if missing:
         sys.exit(f"spef_nets: {len(missing)} nets not in {args.estimate}, such as {sorted(missing)[0]}")
 
+    removed = read_names(args.removed)
     name_map = {}
     in_map = False
     copying = True
+    section = None
     kept = 0
     left_out = 0
+    grounded = 0
     with open(args.extraction) as source, open(args.target, "w") as target:
         for line in source:
+            if line.startswith("*"):
+                section = line.split(maxsplit=1)[0]
+            elif section == "*CAP" and copying:
+                fields = line.split()
+                if len(fields) == 4:
+                    owners = [name_map.get(node.split(":")[0], node.split(":")[0].replace("\\", ""))
+                              for node in fields[1:3]]
+                    if owners[0] in removed or owners[1] in removed:
+                        own = fields[2] if owners[0] in removed else fields[1]
+                        line = f"{fields[0]} {own} {fields[3]}\n"
+                        grounded += 1
             if line.startswith("*NAME_MAP"):
                 in_map = True
             elif in_map and not line.startswith("*D_NET"):
@@ -125,7 +139,7 @@ def main():
     if kept == 0:
         sys.exit(f"spef_nets: no *D_NET in {args.extraction}")
     print(f"spef_nets: {kept} nets kept and {left_out} left out of {args.extraction}, "
-          f"{len(estimated)} added from {args.estimate}")
+          f"{grounded} coupling capacitors to removed nets or cells grounded, {len(estimated)} nets added from {args.estimate}")
 
 
 if __name__ == "__main__":
