@@ -26,6 +26,7 @@ Run  Commit        Stage reached    WNS (ps)    TNS (ns)    Hold    Overflow  DR
 17   20cb226       clock tree       -49.2       -0.063      +10.3   --        --   --              17_rebuild
 18   25ada75*      global route     -180.2      -23.88      -38.3   0         --   --              18_legalization
 19   9bb0416       GDS, sign-off    -6.7        -0.019      -17.5   0         0    27,915 (62%)    19_fill_strip
+20   5dce028*      ECO, sign-off    -40.7       -0.304      -0.7    0         0    27,978 (62%)    20_clock_eco
 ===  ============  ===============  ==========  ==========  ======  ========  ===  ==============  =====================
 
 Run 02 is the synthesis with ``LANES = 1`` that decided the lane count.
@@ -66,3 +67,8 @@ SS only (``18_legalization``). Run 19 is the flow of commit 9bb0416
 are sign-off's, its DRC count the router's and its area ``make check``'s
 on the final database; its global route read +15.1 ps and -5.1 ps
 (``19_fill_strip``).
+Run 20 is run 19's routed block after the ECO of commit 5dce028 (clock
+leaves of late port registers, repair, and one routing session of every
+signal net); its slack and hold are sign-off's, its DRC count the
+router's, and its area ``make check``'s on the final database
+(``20_clock_eco``).

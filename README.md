@@ -10,25 +10,28 @@ SystemVerilog with a Python reference model, hardened flat in ASAP7 at
 OpenROAD stages to detailed placement and scan stitching, and ORFS's clock
 tree, routing and GDS steps.
 
-![Routed block, run 19](runs/images/vtu_routed.png)
+![Routed block, run 20](runs/images/vtu_routed.png)
 
-The picture is run 19 after detailed routing: data banks along the north
+The picture is run 20, run 19's routed block after its ECO: data banks along the north
 edge in two mirrored pairs, queue and tag macros in the north-west corner,
 the staging file at the centre, the shader port on the west edge and the
 register port, clocks and scan pins on the south edge.
 
 **The block is not signed off.** The latest whole `signoff run` is
-recorded (`runs/signoff.csv` holds run 19's figures). Run 19 (the flow of
-commit 9bb0416, `runs/19_fill_strip.rst`), the present RTL routed, ends
-in SIGNOFF FAIL: setup at SS -6.7 ps over 5 endpoints, hold at FF -17.5
-ps over 51 scan inputs, slew over its limit at 23 pins at SS, and port
-skew at 98 of 1,165 port registers (59.4 ps at SS against 45.5 ps); the
-views were not rebuilt for it. Every check of function, layout,
-extraction, IR drop, clock-pin slew and the RTL comparison passes. Its
-ECO's repair sessions clear setup and hold in the resizer's figure, but
-the ECO has not been routed or signed off. Run 09 (commit ed8a735, older
-RTL) ended in SIGNOFF OPEN at -65.2 ps. The open items are listed in
-`signoff/pending`.
+recorded (`runs/signoff.csv` holds run 20's figures). Run 20
+(`runs/20_clock_eco.rst`) is run 19's routed block (the flow of commit
+9bb0416) after the ECO of commit 5dce028: a clock ECO that gave the fill
+buffer's leaves a buffer of their own, then slew, setup and hold repair,
+and one routing session in which every signal net was routed again from
+its guides. It ends in SIGNOFF FAIL on setup at SS (-40.7 ps over 16
+endpoints, from one address-unit register into the coalescer), hold at FF
+(-0.7 ps at one scan input) and slew (44 pins over at SS). Port skew,
+which failed on run 19 at 98 registers, now passes, and so do the
+rebuilt views.
+The repairs were timed on run 19's wires, and the full reroute moved
+them: run 19 before its ECO read -6.7 ps, 51 hold misses and 23 slew pins.
+Every check of function, layout, extraction, IR drop, the views and the
+RTL comparison passes. The open items are listed in `signoff/pending`.
 
 The RTL has changed since run 09 (commit 4d07fe0, `runs/10_slot_lines.rst`):
 the coalescer's slot lines select candidate lines summed a cycle earlier,
@@ -52,26 +55,26 @@ The table below is run 09's unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Quad interval, sustained all-hit stream | at most 2.0 cycles | 2.00 | sign-off's bench, run 09, commit ed8a735 |
-| All-hit quad latency | at most 28 cycles | 26 | sign-off's bench, run 09 |
+| Quad interval, sustained all-hit stream | at most 2.0 cycles | 2.00 | sign-off's bench, run 20 (commit 5dce028's ECO on run 19) |
+| All-hit quad latency | at most 28 cycles | 26 | sign-off's bench, run 20 |
 | Die area | at most 47,200 um2 | 47,128 um2 (246.9 x 190.9 um, core 242.6 x 186.6 um, fixed in the floorplan stage) | run 09 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty, 909 ps | WNS at least 0 | run 19: -6.7 ps, 5 endpoints, TNS -0.019 ns, inside the coalescer; run 09: -65.2 ps, 163 endpoints; run 16: -323.7 ps, 1,592 endpoints | run 19, commit 9bb0416 (before its ECO); runs 09 and 16 |
-| Hold at SS, TT and FF, 8 ps uncertainty | not negative | run 19: -17.5 ps at FF over 51 scan inputs of flops and -2.6 ps at TT at one, in both modes; run 09: -3.6 ps at FF, one endpoint | run 19 (before its ECO); run 09 |
-| Slew and capacitance | Liberty's limits | run 19: 23 pins over at SS, worst 363.5 ps, 12 at TT, 10 at FF; run 09: no pin over | run 19 (before its ECO); run 09 |
-| Clock-pin slew | at most 60 ps at TT | no pin over (sign-off's check passes); run 16: 199.9 ps at 5 pins | run 19; run 16 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty, 909 ps | WNS at least 0 | run 20: -40.7 ps, 16 endpoints, TNS -0.304 ns, `u_addr.out_record[295]` into the coalescer; run 19 before its ECO: -6.7 ps, 5 endpoints; run 09: -65.2 ps | run 20 (commit 5dce028's ECO on run 19, commit 9bb0416); runs 19 and 09 |
+| Hold at SS, TT and FF, 8 ps uncertainty | not negative | run 20: -0.7 ps at FF at one scan input, in both modes; run 19 before its ECO: -17.5 ps at FF over 51 scan inputs | run 20; run 19 |
+| Slew and capacitance | Liberty's limits | run 20: 44 pins over at SS, worst 402.2 ps, 14 at TT, 5 at FF; run 19 before its ECO: 23 at SS; run 09: no pin over | run 20; runs 19 and 09 |
+| Clock-pin slew | at most 60 ps at TT | 42.4 ps, no pin over; run 16: 199.9 ps at 5 pins | run 20; run 16 |
 | Port budgets (365 ps shader, 500 ps L2, 2 ns register port) | in the SDC from the mean clock arrival | sign-off's `sdc`, `constrained` and `exceptions` checks pass; worst port slack by interface in `doc/integration.rst` | run 09 |
-| Skew at the port registers | within 5% of the period or 30 ps of the mean | run 19: 59.4 ps at SS, 98 of the 1,165 `clk_core` port registers over 45.5 ps; run 09: 35.0 ps, none over | run 19; run 09 |
-| SLVT share | at most 35% of cells | 12.7% | run 09, `make check` |
+| Skew at the port registers | within 5% of the period or 30 ps of the mean | run 20: 24.9 ps at SS, 23.9 ps at TT, 23.2 ps at FF, none of the 1,165 `clk_core` port registers over 45.5 ps; run 19: 59.4 ps at SS, 98 over | run 20; run 19 |
+| SLVT share | at most 35% of cells | 15.7% | run 20, `make check` |
 | Utilization at the start, core shape | 54%, 1.3 wide to 1 tall | 54.5%, aspect 1.300; 58.6% placed at the end (run 09). The outline is fixed at the RTL freeze's 54%, and the present RTL fills 57.3% of it at synthesis | run 09 and run 10, `make check` |
-| Staging file's placed box | at most a fifth of the core | 12.3% of the core | run 09, `make check` |
+| Staging file's placed box | at most a fifth of the core | 12.1% of the core | run 20, `make check` |
 | Pins | shader west, L2 north, the rest south | met | run 09, `make check` |
 | Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, power pins on M9; sign-off's `routing` check passes | run 09 |
-| DRC and LVS | no violation | both pass (LVS traces metal to the cell pins, since the kit has no LVS deck) | run 09 |
-| RTL against the layout | every register proved | 16,029 of 16,029 registers, 216 of 216 outputs | run 09 |
-| Scan | 16 chains within one flop, lockup latch at each change of clock | 16 chains of 978 and 979 flops, 2 lockup latches; shift simulation passes on the final netlist | run 09 |
-| Four-state reset | no control output unknown after reset | passes on the final netlist | run 09 |
-| Idle power after 1,000 request-free cycles | at most 15% of the sustained workload's | 6.4% (3.77 against 58.92 mW, TT, final database) | run 09, `make idle-power` |
-| Static IR drop | within 3% per rail | 1.34% on VDD, 1.26% on VSS | run 09 |
+| DRC and LVS | no violation | both pass (LVS traces metal to the cell pins, since the kit has no LVS deck) | run 20 |
+| RTL against the layout | every register proved | 17,053 of 17,053 registers, 216 of 216 outputs | run 20 |
+| Scan | 16 chains within one flop, lockup latch at each change of clock | 16 chains of 1,046 and 1,047 flops, 2 lockup latches; shift simulation passes on the final netlist | run 20 |
+| Four-state reset | no control output unknown after reset | passes on the final netlist | run 20 |
+| Idle power after 1,000 request-free cycles | at most 15% of the sustained workload's | 5.8% (3.65 against 62.61 mW, TT, final database) | run 20, `make idle-power` |
+| Static IR drop | within 3% per rail | 1.34% on VDD, 1.26% on VSS | run 20 |
 | Cells | estimate 50,000; limits ceiling 100,000 | 124,792 at synthesis (the size check passes at 1.5 times) | run 09 |
 
 Timing figures that cross an SRAM rest on its typical-only view (with a
@@ -108,9 +111,13 @@ Closed:
   slew, static IR drop and the RTL comparison, which failed on run 06,
   now pass (`runs/09_routed.rst`).
 - The project's floorplan and scan check, scan shift, four-state and idle
-  power scripts pass on run 09's final database.
+  power scripts pass on run 20's final database.
+- The scripted ECO (`make eco`, part of `make signoff`): a clock ECO that
+  brings late port registers towards the mean arrival, then slew, setup
+  and hold repair on sign-off's extraction, in one routing session
+  (run 20).
 - Hand-off views: `make views` builds them, `make check-views` runs three
-  checks of our own, and the LEF and both Liberty files from run 09 are
+  checks of our own, and the LEF and both Liberty files from run 20 are
   committed under `views/`. `make power`, `make clock-latency`,
   `make port-budgets`, `make pin-map` and `make known-risks` give the
   figures of `doc/integration.rst`.
@@ -119,39 +126,32 @@ Closed:
 
 Open (each sign-off item with its figure in `signoff/pending`):
 
-- Setup at SS: run 19 reads -6.7 ps over 5 endpoints inside the
-  coalescer (`runs/19_fill_strip.rst`). Runs 16 to 19 traced run 16's
-  -323.7 ps to legalization: the repairs' buffers were moved up to 24 um
-  from their places in the crowded tops of the bank channels under the
-  fill pins, and the flow's figures had been read before legalization
-  (`runs/18_legalization.rst`). A soft blockage over those rows (commit
-  25ada75) brought the global route to +15.1 ps and the routed block to
-  -6.7 ps, and the router's time from 3 h 17 min to 1 h 8 min.
-- Hold at FF: run 19 reads -17.5 ps over 51 scan inputs of flops.
-- Slew: run 19 has 23 pins over 320 ps at SS (worst 363.5 ps).
-- Clocks: clock-pin slew passes on run 19. Port skew fails: 98 of 1,165
-  port registers, led by the coalescer's, arrive more than 45.5 ps after
-  the registers' mean at SS (worst 59.4 ps). The gated branches are lined
-  up with the latest of them, at 371 to 377 ps on placement wires against
-  sign-off's mean of 346.7 ps; what pulls the mean down has not been
-  measured.
-- `make eco` runs in four sessions (functional repair at SS and FF, then
-  hold at FF alone in each mode, then routing). On run 19 its first
-  session read sign-off's figures exactly before repair and left no
-  setup or hold miss and 5 slew pins in the resizer's figure (new nets
-  timed without wires); the FF-only sessions found nothing to repair.
-  Its routing session stopped in the router's first pass with DRT-1231
-  (a scan-enable pin without an access point), so no ECO has been
-  routed or signed off.
+- Setup at SS: run 20 reads -40.7 ps over 16 endpoints, 12 of them from
+  `u_addr.out_record[295]` into the coalescer's `quad_set` registers
+  (`runs/20_clock_eco.rst`). Run 19 read -6.7 ps before its ECO, whose
+  repair cleared setup in the resizer's figure on run 19's wires; the
+  ECO's routing session then routed every signal net again, and those
+  wires were not the ones repaired against.
+- Hold at FF: run 20 reads -0.7 ps at one scan input
+  (`u_coalesce.pass_first_even[56]/SI`); run 19 read -17.5 ps over 51.
+- Slew: run 20 has 44 pins over 320 ps at SS (worst 402.2 ps); run 19
+  had 23.
+- The ECO's routing session stops with DRT-1231 (a pin without an
+  access point) at flops that the ECO did not touch, on run 19's block
+  even with nothing but the clock ECO's 9 nets changed. Destroying the
+  wires around the first such pin moved the stop to a second one. The
+  session therefore routes every signal net again after such a stop
+  (`ECO_FULL_ROUTE=1` from the start), which took 1 h 33 min and changed
+  setup by 34 ps. A repair margin that covers that change, or a route
+  that keeps the repaired wires, is the next step.
 - The Liberty views carry no OCV derate, so input setup and hold read
   better than sign-off's (`doc/integration.rst`).
 - The block is well over the cell estimate (runs/02_lane_count.rst,
   runs/04_clock_gates.rst), and hold repair adds some 12,400 buffers,
   most of them on scan paths.
 - Release 1.0 waits for SIGNOFF PASS.
-- The committed views (`views/`) come from run 09, built from the RTL
-  before commit 4d07fe0; no port changed, but their timing arcs wait for
-  the next signed-off database.
+- The committed views (`views/`) come from run 20's database, which is
+  not signed off.
 
 Noted:
 
@@ -192,7 +192,7 @@ database and the floorplan and scan check.
 |---|---|
 | `make place` | synthesis through detailed placement in `build/vtu/`, one database per stage |
 | `make gds` | clock tree, routing, fill, `final.odb` and `final.gds` |
-| `make signoff` | the views, the whole `signoff run` (`SIGNOFF_ARGS=--record` records it), then every project script on the final database |
+| `make signoff` | the ECO, the views, the whole `signoff run` (`SIGNOFF_ARGS=--record` records it), then every project script on the final database |
 | `make check` | floorplan and scan targets (`PLACED=` any database from global placement on) |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-sim`, `four-state`, `idle-power` | one project script on the final netlist or database |
@@ -200,7 +200,7 @@ database and the floorplan and scan check.
 | `make clock-latency`, `port-budgets`, `pin-map`, `known-risks` | the integration figures of the final database |
 | `make power` | idle and full-load power at TT and SS, per copy and for 96 copies |
 | `make mode-timing` | both modes at SS and FF on a placed or routed database (`MODE_DB=`) |
-| `make eco` | the scripted ECO on the routed block (see Open) |
+| `make eco` | the scripted ECO on the routed block: clock leaves of late port registers, then slew, setup and hold, one routing session (`ECO_FULL_ROUTE=1` routes every signal net again from its guides) |
 | `make image` | the layout picture of the final database |
 | `make model` | the Murphi models and their counterexamples |
 | `make test` | bench, mutants, reference model and vectors |
