@@ -175,8 +175,11 @@ database (11 min 47 s), and they are committed under ``views/``.
 ``make check``, ``scan-sim``, ``four-state`` and ``idle-power`` pass on the
 final database: SLVT 15.7% of cells, staging box 12.1% of the core,
 placed utilization 61.8%, 16 chains of 1,046 and 1,047 flops, idle power
-5.8% of the steady 62.6 mW. ``make check-views`` was started after the
-sign-off run and is not part of this record.
+5.8% of the steady 62.6 mW. ``make check-views``, run after the sign-off
+run on its extraction, passes: the LEF's outline and 1,237 pins equal the
+database's, both Liberty files hold every port and arc, and the wrapper's
+2,222 port slacks lie within 16 ps of the block's at SS and FF. The
+Liberty files it rebuilt on that extraction equal the committed ones.
 
 ``make signoff`` was not used for the record. In run 19's build folder
 its prerequisites reach back to the tree stage, whose committed
