@@ -122,74 +122,106 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	cp $(BUILD)/6_final.v $(BUILD)/final.v
 
 # ECO on the routed block
-# The ECO reads 6_final.odb, which it never overwrites, so a second run starts
-# from the routed block again. Sign-off first extracts the routed block as
-# final.odb. The clock ECO (flow/eco_clock.tcl) then moves the leaves of
-# port registers that arrive late towards the mean arrival, judged on the
-# global routes' estimate, and writes that estimate of the nets it changed.
-# The data ECO repairs slew, setup and hold against sign-off's parasitics
-# of the other nets and that estimate: the first session the functional
-# mode at SS and FF together, the next two hold at FF alone in each mode,
-# as sign-off times it. The last session routes the changed nets of both.
-# The result passes through ORFS's final report and GDS merge as 6_1_fill
-# in a folder of its own, and then becomes the final.odb, final.gds and
-# final.v that sign-off reads. A new route puts the routed block back into
-# final.*.
-ECO = $(BUILD)/eco
-ECO_PATH = $(abspath $(ECO))
+# The ECO reads 6_final.odb, which it never overwrites, so a new ECO starts
+# from the routed block again. It runs in rounds, each in a folder of its
+# own and each timed on sign-off's extraction of the database before it
+# (made as final.odb). In a round the clock ECO (flow/eco_clock.tcl) first
+# moves the leaves of port registers that arrive late towards the mean
+# arrival, judged on the global routes' estimate, and writes that estimate
+# of the nets it changed. The data ECO repairs slew, setup and hold against
+# the extraction with the changed nets estimated: twice the functional mode
+# at SS and FF together, each time on the estimate of what the sessions
+# before rerouted, then hold at FF alone in each mode, as sign-off times
+# it. The last session routes the changed nets and holds every other wire.
+# The result passes through ORFS's final report and GDS merge as 6_1_fill,
+# and the last round's becomes the final.odb, final.gds and final.v that
+# sign-off reads. A new route puts the routed block back into final.*.
 ECO_EXTRACT ?= build/signoff/eco-extract
-ECO_SPEF = $(ECO_PATH)/spef
 inputs_eco = flow/budgets.tcl flow/eco_clock.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_hold.tcl flow/eco_route.tcl \
 	flow/eco_route.sh flow/spef_nets.py flow/constraints/vtu_func.sdc flow/constraints/vtu_shift.sdc
-ECO_STAGE = $(STAGE_ENV) SPEF_DIR=$(ECO_SPEF) /usr/bin/time -f '$(1) %e s %M KB' -a -o $(BUILD)/logs/stage_times.txt \
-	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/$(2).tcl 2>&1 | tee $(ECO)/logs/$(1).log
+ECO_STAGE = $(STAGE_ENV) SPEF_DIR=$(abspath $(3))/$(4) /usr/bin/time -f '$(1) %e s %M KB' -a -o $(BUILD)/logs/stage_times.txt \
+	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/$(2).tcl 2>&1 | tee $(3)/logs/$(1).log
 
-$(ECO_EXTRACT)/parasitics/SS.spef: $(BUILD)/6_final.gds
-	cp $(BUILD)/6_final.odb $(BUILD)/final.odb
-	cp $(BUILD)/6_final.gds $(BUILD)/final.gds
-	signoff run signoff/vtu.toml --only parasitics --out $(ECO_EXTRACT)
+# A routing session that stops on DRT-1231 runs again as flow/eco_route.sh
+# describes; ECO_FULL_ROUTE=1 starts by routing every signal net again. The
+# clock ECO took the fillers out, so its list puts them back.
+ECO_FULL_ROUTE ?= 0
 
-$(ECO)/eco_clock.odb: $(ECO_EXTRACT)/parasitics/SS.spef $(STAMPS)/eco
-	rm -rf $(ECO)
-	@mkdir -p $(ECO)/logs $(BUILD)/logs
-	INPUT_DB=$(BUILD)/6_final.odb OUTPUT_DB=$@ $(call ECO_STAGE,eco_clock,eco_clock)
-	@! grep -E '$(UNMATCHED)|$(UNCONSTRAINED)' $(ECO)/logs/eco_clock.log
+# One round: $(1) its folder, $(2) and $(3) the routed database and GDS it
+# starts from, $(4) the folder of its extraction, $(5) the SDC that goes
+# with the database.
+define eco_round
+$(4)/parasitics/SS.spef: $(3)
+	cp $(2) $(BUILD)/final.odb
+	cp $(3) $(BUILD)/final.gds
+	signoff run signoff/vtu.toml --only parasitics --out $(4)
+
+$(1)/eco_clock.odb: $(4)/parasitics/SS.spef $(STAMPS)/eco
+	rm -rf $(1)
+	@mkdir -p $(1)/logs $(BUILD)/logs
+	INPUT_DB=$(2) OUTPUT_DB=$$@ $$(call ECO_STAGE,eco_clock,eco_clock,$(1),spef)
+	@! grep -E '$$(UNMATCHED)|$$(UNCONSTRAINED)' $(1)/logs/eco_clock.log
 
 # Sign-off's three corners share one set of extraction rules, and so does
 # the estimate.
-$(ECO_SPEF)/FF.spef: $(ECO)/eco_clock.odb
-	@mkdir -p $(ECO_SPEF)
+$(1)/spef/FF.spef: $(1)/eco_clock.odb
+	@mkdir -p $(1)/spef
 	for corner in SS FF; do \
-	  flow/spef_nets.py $(ECO)/eco_clock.nets $(ECO)/eco_clock.removed $(ECO_EXTRACT)/parasitics/$$corner.spef \
-	    $(ECO)/eco_clock.spef $(ECO_SPEF)/$$corner.spef; \
+	  flow/spef_nets.py $(1)/eco_clock.nets $(1)/eco_clock.removed $(4)/parasitics/$$$$corner.spef \
+	    $(1)/eco_clock.spef $(1)/spef/$$$$corner.spef; \
 	done
 
-$(ECO)/eco_1.odb: $(ECO_SPEF)/FF.spef
-	INPUT_DB=$(ECO)/eco_clock.odb OUTPUT_DB=$@ $(call ECO_STAGE,eco_1,eco)
-	@! grep -E '$(UNMATCHED)|$(UNCONSTRAINED)' $(ECO)/logs/eco_1.log
+# The data ECO runs twice, each time on the extraction with the nets that
+# the sessions before rerouted replaced by their estimate (one file a
+# corner, named after OpenSTA's corner), then hold at FF alone in each mode.
+$(1)/eco_1.odb: $(1)/spef/FF.spef
+	INPUT_DB=$(1)/eco_clock.odb OUTPUT_DB=$$@ $$(call ECO_STAGE,eco_1,eco,$(1),spef)
+	@! grep -E '$$(UNMATCHED)|$$(UNCONSTRAINED)' $(1)/logs/eco_1.log
 
-$(ECO)/eco_2.odb: $(ECO)/eco_1.odb
-	INPUT_DB=$< OUTPUT_DB=$@ CORNER=FF ECO_SDC=$(CURDIR)/flow/constraints/vtu_func.sdc $(call ECO_STAGE,eco_2,eco_hold)
-	@! grep -E '$(UNMATCHED)|$(UNCONSTRAINED)' $(ECO)/logs/eco_2.log
+$(1)/spef_1/FF.spef: $(1)/eco_1.odb
+	@mkdir -p $(1)/spef_1
+	for corner in SS:slow FF:fast; do \
+	  flow/spef_nets.py $(1)/eco_1.nets $(1)/eco_1.removed $(1)/spef/$$$${corner%:*}.spef \
+	    $(1)/eco_1_$$$${corner#*:}.spef $(1)/spef_1/$$$${corner%:*}.spef; \
+	done
 
-$(ECO)/eco_3.odb: $(ECO)/eco_2.odb
-	INPUT_DB=$< OUTPUT_DB=$@ CORNER=FF ECO_SDC=$(CURDIR)/flow/constraints/vtu_shift.sdc $(call ECO_STAGE,eco_3,eco_hold)
-	@! grep -E '$(UNMATCHED)|$(UNCONSTRAINED)' $(ECO)/logs/eco_3.log
+$(1)/eco_2.odb: $(1)/spef_1/FF.spef
+	INPUT_DB=$(1)/eco_1.odb OUTPUT_DB=$$@ $$(call ECO_STAGE,eco_2,eco,$(1),spef_1)
+	@! grep -E '$$(UNMATCHED)|$$(UNCONSTRAINED)' $(1)/logs/eco_2.log
 
-# A routing session that stops on DRT-1231 runs once more with every signal
-# net unrouted (flow/eco_route.sh); ECO_FULL_ROUTE=1 starts with that. The
-# clock ECO took the fillers out, so its list puts them back.
-ECO_FULL_ROUTE ?= 0
-$(ECO)/6_1_fill.odb: $(ECO)/eco_3.odb
-	$(STAGE_ENV) OPENROAD=$(OPENROAD) NUM_CORES=$(NUM_CORES) STAGE_TIMES=$(BUILD)/logs/stage_times.txt \
-	ECO_FULL_ROUTE=$(ECO_FULL_ROUTE) flow/eco_route.sh $(ECO) $< $(ECO)/eco_clock.fillers
-	cp $(BUILD)/6_final.sdc $(ECO)/6_1_fill.sdc
+$(1)/spef_2/FF.spef: $(1)/eco_2.odb
+	@mkdir -p $(1)/spef_2
+	for corner in SS:slow FF:fast; do \
+	  flow/spef_nets.py $(1)/eco_2.nets $(1)/eco_2.removed $(1)/spef_1/$$$${corner%:*}.spef \
+	    $(1)/eco_2_$$$${corner#*:}.spef $(1)/spef_2/$$$${corner%:*}.spef; \
+	done
 
-$(ECO)/6_final.gds: $(ECO)/6_1_fill.odb
-	$(ORFS_BACKEND) RESULTS_DIR=$(ECO_PATH) LOG_DIR=$(ECO_PATH)/logs REPORTS_DIR=$(ECO_PATH)/reports do-6_report do-gds
-	cp $(ECO)/6_final.odb $(BUILD)/final.odb
-	cp $(ECO)/6_final.gds $(BUILD)/final.gds
-	cp $(ECO)/6_final.v $(BUILD)/final.v
+$(1)/eco_3.odb: $(1)/spef_2/FF.spef
+	INPUT_DB=$(1)/eco_2.odb OUTPUT_DB=$$@ CORNER=FF ECO_SDC=$(CURDIR)/flow/constraints/vtu_func.sdc $$(call ECO_STAGE,eco_3,eco_hold,$(1),spef_2)
+	@! grep -E '$$(UNMATCHED)|$$(UNCONSTRAINED)' $(1)/logs/eco_3.log
+
+$(1)/eco_4.odb: $(1)/eco_3.odb
+	INPUT_DB=$$< OUTPUT_DB=$$@ CORNER=FF ECO_SDC=$(CURDIR)/flow/constraints/vtu_shift.sdc $$(call ECO_STAGE,eco_4,eco_hold,$(1),spef_2)
+	@! grep -E '$$(UNMATCHED)|$$(UNCONSTRAINED)' $(1)/logs/eco_4.log
+
+$(1)/6_1_fill.odb: $(1)/eco_4.odb
+	$$(STAGE_ENV) OPENROAD=$$(OPENROAD) NUM_CORES=$$(NUM_CORES) STAGE_TIMES=$$(BUILD)/logs/stage_times.txt \
+	ECO_FULL_ROUTE=$$(ECO_FULL_ROUTE) flow/eco_route.sh $(1) $$< $(1)/eco_clock.fillers
+	cp $(5) $(1)/6_1_fill.sdc
+
+$(1)/6_final.gds: $(1)/6_1_fill.odb
+	$$(ORFS_BACKEND) RESULTS_DIR=$(abspath $(1)) LOG_DIR=$(abspath $(1))/logs REPORTS_DIR=$(abspath $(1))/reports do-6_report do-gds
+	cp $(1)/6_final.odb $$(BUILD)/final.odb
+	cp $(1)/6_final.gds $$(BUILD)/final.gds
+	cp $(1)/6_final.v $$(BUILD)/final.v
+endef
+
+# Three rounds: each repairs what the one before left, timed on that
+# one's own extraction (runs/21_held_route.rst).
+ECO = $(BUILD)/eco3
+$(eval $(call eco_round,$(BUILD)/eco,$(BUILD)/6_final.odb,$(BUILD)/6_final.gds,$(ECO_EXTRACT),$(BUILD)/6_final.sdc))
+$(eval $(call eco_round,$(BUILD)/eco2,$(BUILD)/eco/6_final.odb,$(BUILD)/eco/6_final.gds,build/signoff/eco2-extract,$(BUILD)/eco/6_1_fill.sdc))
+$(eval $(call eco_round,$(ECO),$(BUILD)/eco2/6_final.odb,$(BUILD)/eco2/6_final.gds,build/signoff/eco3-extract,$(BUILD)/eco2/6_1_fill.sdc))
 
 # Targets
 PLACED ?= $(BUILD)/8_detail_place.odb

@@ -698,12 +698,35 @@ On run 19 the router stopped ten minutes into its first pass with
 DRT-1231, a pin without an access point, at the scan enable of a flop
 that the ECO had neither moved nor rewired. With the wires of that pin's
 neighbourhood destroyed, the next attempt passed it and stopped two
-passes later at the scan input of another untouched flop. After such a
-stop, ``flow/eco_route.sh`` therefore runs the routing session once more
-with every signal wire destroyed, so that the block is routed again from
-its guides. Clock nets keep their wires. The experiments also showed that
-the global router's incremental pass is needed: nets whose wires are
-destroyed by hand get no guides and are left unrouted without a warning.
+passes later at the scan input of another untouched flop. The router
+builds the pins of a net that it reads with wires from the wire ends that
+lie on a pin inside its window, and stops when none of that pin's access
+points lies in the window. Run 20 therefore routed every signal net again
+from its guides, which replaced the wires the ECO had been timed on and
+cost 34 ps of setup.
+
+The routing session now holds the wires instead (``ECO_ROUTE_MODE=held``,
+the first try of ``flow/eco_route.sh``). Every net that kept its wires is
+marked special for the session, so that the router reads its wires as
+fixed shapes and routes only the nets without. Three details make this
+work, each found by a trial on run 20's database with the nets of the
+cells in a 4 um square released (``runs/21_held_route.rst``):
+
+- the held nets' guides are kept aside and put back afterwards, since the
+  router rejects a special net's guides (DRT-0218);
+- every pin's preferred access point is cleared first, or the router
+  crashes when it writes the access points back (in
+  ``dbITerm::setAccessPoint``);
+- each held net's wire is detached and a copy is given to the router,
+  since the router rewrites or drops the wires of special nets; the
+  original is attached again afterwards.
+
+Should the held session fail, the second try routes every signal net
+again from its guides (``ECO_ROUTE_MODE=full``, or ``ECO_FULL_ROUTE=1``
+from the start). Clock nets then keep their wires. The experiments also
+showed that the global router's incremental pass is needed: nets whose
+wires are destroyed by hand get no guides and are left unrouted without a
+warning.
 
 Protocol models
 ---------------

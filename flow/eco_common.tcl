@@ -204,3 +204,104 @@ proc eco_legalize_and_release {} {
   puts "eco: [dict size $rerouted] nets to route again"
   return [dict keys $rerouted]
 }
+
+# Estimate of the rerouted nets for the next session
+# The resizer times the nets it changes without wires, so a repair that
+# splits a long wire looks better than it is. After the closing incremental
+# global route, the session writes the global routes' estimate, the names
+# of the nets that lost their wires and of the nets and cells that no
+# longer exist; flow/spef_nets.py puts the estimate into the extraction
+# that the next session reads. It runs last, as it replaces the SPEF's
+# annotation of the session.
+proc eco_write_estimate {changed} {
+  global block routed_cells routed_pins
+  set base [file rootname $::env(OUTPUT_DB)]
+  estimate_parasitics -global_routing -spef_file $base.spef
+  set removed {}
+  foreach name [dict keys $routed_pins] {
+    if {[$block findNet $name] eq "NULL"} { lappend removed $name }
+  }
+  foreach name [dict keys $routed_cells] {
+    if {[$block findInst $name] eq "NULL"} { lappend removed $name }
+  }
+  foreach {suffix names} [list nets $changed removed $removed] {
+    set channel [open $base.$suffix w]
+    puts $channel [join $names \n]
+    close $channel
+  }
+  puts "eco: estimate of [llength $changed] rerouted nets written, [llength $removed] nets and cells removed"
+}
+
+# Names of new cells
+# Each session names the buffers it inserts after its round's folder and
+# its own database (eco3_eco_1_slew_0), so that no two sessions of any
+# round choose the same name.
+proc eco_session_tag {} {
+  return "[file tail [file dirname $::env(OUTPUT_DB)]]_[file tail [file rootname $::env(OUTPUT_DB)]]"
+}
+
+# Slew misses that the repair leaves
+# repair_design times the nets it changes without wires, so on a long wire
+# it stops with the slew still over the limit once the wire is there: run
+# 21's first data session left 19 pins over 320 ps at SS, and the second,
+# timed on the first one's estimate, 18. So before it runs, each net with
+# pins over the limit on the wires and estimates that the session reads gets a
+# stronger driver where the driver is a buffer or inverter with a size at
+# least twice its drive left in the family, and otherwise a BUFx6f at the
+# centre of the pins over the limit, which then drives them alone.
+set eco_buffer_sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+set eco_inverter_sizes {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+
+proc eco_stronger {master} {
+  global eco_buffer_sizes eco_inverter_sizes
+  if {![regexp {^((BUF|INV)x(\d+)f?)_ASAP7_75t_(L|R|SL)$} $master -> cell family drive flavour]} { return "" }
+  set sizes [expr {$family eq "BUF" ? $eco_buffer_sizes : $eco_inverter_sizes}]
+  foreach size $sizes {
+    regexp {x(\d+)} $size -> strength
+    if {$strength >= 2 * $drive} { return ${size}_ASAP7_75t_$flavour }
+  }
+  return ""
+}
+
+proc eco_mend_slew {prefix} {
+  global block
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set by_net {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} continue
+      dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set upsized 0
+  set buffered 0
+  dict for {net_name pins} $by_net {
+    set driver [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set stronger [eco_stronger [[$inst getMaster] getName]]
+    if {$stronger ne ""} {
+      puts "eco: $net_name: [llength $pins] pins over the slew limit, [$inst getName] [[$inst getMaster] getName] to $stronger"
+      replace_cell [$inst getName] $stronger
+      incr upsized
+    } else {
+      set x 0
+      set y 0
+      foreach pin $pins {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+      }
+      set count [llength $pins]
+      set location [list [ord::dbu_to_microns [expr {round($x / $count)}]] [ord::dbu_to_microns [expr {round($y / $count)}]]]
+      puts "eco: $net_name: $count pins over the slew limit, a BUFx6f at $location drives them"
+      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins -location $location \
+        -buffer_name ${prefix}_$buffered -net_name ${prefix}_net_$buffered
+      incr buffered
+    }
+  }
+  puts "eco: slew misses left by the repair: [dict size $by_net] nets, $upsized drivers made stronger, $buffered buffers"
+}

@@ -30,7 +30,7 @@ eco_snapshot
 eco_init_placer
 global_route -start_incremental
 eco_repair_hold 0
-eco_mend_hold eco_${tag}_[string map {vtu_ {}} $mode]_hold
+eco_mend_hold [eco_session_tag]_hold
 report_misses "$mode $tag repaired"
 
 eco_legalize_and_release

@@ -5,33 +5,29 @@
 # usage: flow/eco_route.sh FOLDER INPUT_DB FILLER_LIST
 # environment: OPENROAD, NUM_CORES, STAGE_TIMES and the stages' FLOW_DIR
 #
-# After a stop on DRT-1231 (a pin without an access point) the pins that the
-# log names go to FOLDER/access_pins.txt, and the second session routes every
-# signal net again from its guides. With ECO_FULL_ROUTE=1 the first session
-# does so. Any other failure ends the stage.
+# The first session holds the wires of every net that kept them and routes
+# the rest (ECO_ROUTE_MODE=held). If it fails, for any reason that its log
+# gives, the second session routes every signal net again from its guides
+# (ECO_ROUTE_MODE=full); ECO_FULL_ROUTE=1 starts with that.
 set -euo pipefail
 folder=$1
 input=$2
 fillers=$3
-pins_file=$folder/access_pins.txt
 log=$folder/logs/eco_route.log
-rm -f "$pins_file"
-if [[ ${ECO_FULL_ROUTE:-0} == 1 ]]; then
-  echo "ECO_FULL_ROUTE=1" > "$pins_file"
-fi
 mkdir -p "$folder/logs"
-for attempt in 1 2; do
-  if INPUT_DB=$input OUTPUT_DB=$folder/6_1_fill.odb FILLER_LIST=$fillers ECO_ACCESS_PINS=$pins_file \
-      /usr/bin/time -f "eco_route $(basename "$folder") %e s %M KB" -a -o "$STAGE_TIMES" \
+modes=(held full)
+if [[ ${ECO_FULL_ROUTE:-0} == 1 ]]; then
+  modes=(full)
+fi
+for mode in "${modes[@]}"; do
+  echo "eco_route: routing with ECO_ROUTE_MODE=$mode"
+  if INPUT_DB=$input OUTPUT_DB=$folder/6_1_fill.odb FILLER_LIST=$fillers ECO_ROUTE_MODE=$mode \
+      /usr/bin/time -f "eco_route_$mode $(basename "$folder") %e s %M KB" -a -o "$STAGE_TIMES" \
       "$OPENROAD" -exit -no_init -threads "$NUM_CORES" "$FLOW_DIR/eco_route.tcl" 2>&1 | tee "$log"; then
+    cp "$log" "$folder/logs/eco_route_$mode.log"
     exit 0
   fi
-  cp "$log" "$folder/logs/eco_route_$attempt.log"
-  pins=$(grep -oE 'DRT-1231\] Pin \S+ does not have access point' "$log" | cut -d' ' -f3 | sort -u || true)
-  if [[ -z $pins || $attempt == 2 ]]; then
-    echo "eco_route: attempt $attempt failed, see $folder/logs/eco_route_$attempt.log" >&2
-    exit 1
-  fi
-  echo "$pins" > "$pins_file"
-  echo "eco_route: attempt $attempt stopped on DRT-1231 at $(echo $pins)"
+  cp "$log" "$folder/logs/eco_route_$mode.log"
+  echo "eco_route: the $mode session failed, see $folder/logs/eco_route_$mode.log" >&2
 done
+exit 1

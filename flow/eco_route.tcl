@@ -6,17 +6,57 @@ read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Pins without an access point
-# The router can stop with DRT-1231, a pin without an access point, on a net
-# that the ECO did not touch, and on run 19 a second pin stopped it two
-# passes later once the first one's neighbourhood had been unrouted. After
-# such a stop flow/eco_route.sh names the pins in ECO_ACCESS_PINS, and this
-# session destroys every signal wire, so that the block is routed again
-# from its guides. Clock nets keep their wires.
-if {[info exists ::env(ECO_ACCESS_PINS)] && [file exists $::env(ECO_ACCESS_PINS)]} {
-  set channel [open $::env(ECO_ACCESS_PINS)]
-  puts "eco: earlier attempts stopped at [string trim [read $channel]]"
-  close $channel
+# Held wiring
+# In a new session the router stops with DRT-1231, a pin without an access
+# point, on nets that the ECO did not touch (run 19: quad_line[807]/SE
+# three times, then s3_above[2]/SI once that pin's neighbourhood had been
+# unrouted). It builds a pin of a net that it reads with wires from every
+# wire end that lies on the pin inside its window, and fails when none of
+# the pin's access points lies in that window. So, with ECO_ROUTE_MODE=held,
+# every net that kept its wires is marked special for the session: the
+# router reads its wires as fixed shapes and routes only the nets without
+# wires. Three things make that work (runs/21_held_route.rst): the held
+# nets' guides, which the router rejects for a special net (DRT-0218), are
+# kept aside and put back afterwards, since the next session's global
+# route starts from them; every pin's preferred access point is cleared,
+# or the router crashes writing them back (dbITerm::setAccessPoint); and
+# the router gets a copy of each held wire, since it drops the wires of
+# special nets, while the original is detached and attached again after.
+# With ECO_ROUTE_MODE=full every signal wire is destroyed and the block is
+# routed again from its guides; clock nets keep their wires.
+set mode $::env(ECO_ROUTE_MODE)
+set held {}
+set guides {}
+set originals {}
+if {$mode eq "held"} {
+  set guide_count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set kept {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend kept [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    incr guide_count [llength $kept]
+    dict set guides [$net getName] $kept
+    $net clearGuides
+    set original [$net getWire]
+    $original detach
+    [odb::dbWire_create $net] append $original
+    dict set originals [$net getName] $original
+    $net setSpecial
+    lappend held $net
+  }
+  foreach inst [$block getInsts] {
+    foreach term [$inst getITerms] { $term clearPrefAccessPoints }
+  }
+  set open_nets 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr open_nets }
+  }
+  puts "eco: [llength $held] nets held with their wires ($guide_count guides kept aside), $open_nets nets to route"
+} elseif {$mode eq "full"} {
   set destroyed 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [$net getWire] eq "NULL"} {
@@ -26,6 +66,8 @@ if {[info exists ::env(ECO_ACCESS_PINS)] && [file exists $::env(ECO_ACCESS_PINS)
     incr destroyed
   }
   puts "eco: every signal wire destroyed ($destroyed nets); routing from the guides"
+} else {
+  error "ECO_ROUTE_MODE is '$mode', not held or full"
 }
 
 # Detailed routing
@@ -61,6 +103,30 @@ while {[check_antennas] && $passes < 5} {
   detailed_route {*}$route_args
   incr passes
 }
+# The held nets become ordinary nets again, with their own wires and
+# guides. The router leaves none of them a wire of its own.
+set rewired 0
+foreach net $held {
+  $net clearSpecial
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+  [dict get $originals [$net getName]] attach $net
+}
+if {$mode eq "held"} { puts "eco: [llength $held] held nets given back their wires ($rewired had one from the router)" }
+set restored 0
+foreach net $held {
+  foreach guide [dict get $guides [$net getName]] {
+    lassign $guide layer via_layer x1 y1 x2 y2 congested jumper to_term
+    set new [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+    $new setIsJumper $jumper
+    $new setIsConnectedToTerm $to_term
+    incr restored
+  }
+}
+if {$mode eq "held"} { puts "eco: $restored guides put back" }
+
 if {[detailed_route_num_drvs] > 0} {
   error "detailed routing ended with [detailed_route_num_drvs] violations, see $drc_report"
 }

@@ -82,18 +82,19 @@ def main():
     args = parser.parse_args()
 
     changed = read_names(args.changed)
-    dropped = changed | read_names(args.removed)
-    if not changed:
-        sys.exit(f"spef_nets: no net names in {args.changed}")
     target_units = units(args.extraction)
     source_units = units(args.estimate)
     cap_factor = source_units["*C_UNIT"] / target_units["*C_UNIT"]
     res_factor = source_units["*R_UNIT"] / target_units["*R_UNIT"]
 
-    estimated = {name: lines for name, lines in blocks(args.estimate) if name in changed}
+    # A session that changed no net leaves the extraction as it was.
+    estimated = {name: lines for name, lines in blocks(args.estimate) if name in changed} if changed else {}
+    # The estimate leaves out some rerouted nets (96 of 1,570 in run 21's
+    # first data session, each with guides). They keep their extracted
+    # parasitics, from the wires they had before the session, and are
+    # counted below.
     missing = changed - set(estimated)
-    if missing:
-        sys.exit(f"spef_nets: {len(missing)} nets not in {args.estimate}, such as {sorted(missing)[0]}")
+    dropped = (changed - missing) | read_names(args.removed)
 
     removed = read_names(args.removed)
     name_map = {}
@@ -102,6 +103,7 @@ def main():
     section = None
     kept = 0
     left_out = 0
+    seen = set()
     grounded = 0
     with open(args.extraction) as source, open(args.target, "w") as target:
         for line in source:
@@ -125,7 +127,9 @@ def main():
             if line.startswith("*D_NET"):
                 in_map = False
                 key = line.split()[1]
-                copying = name_map.get(key, key.replace("\\", "")) not in dropped
+                net = name_map.get(key, key.replace("\\", ""))
+                copying = net not in dropped
+                seen.add(net)
                 kept += copying
                 left_out += not copying
             if copying:
@@ -139,7 +143,9 @@ def main():
     if kept == 0:
         sys.exit(f"spef_nets: no *D_NET in {args.extraction}")
     print(f"spef_nets: {kept} nets kept and {left_out} left out of {args.extraction}, "
-          f"{grounded} coupling capacitors to removed nets or cells grounded, {len(estimated)} nets added from {args.estimate}")
+          f"{grounded} coupling capacitors to removed nets or cells grounded, {len(estimated)} nets added from {args.estimate}, "
+          f"{len(missing & seen)} changed nets not in it kept as extracted, "
+          f"{len(missing - seen)} in neither file")
 
 
 if __name__ == "__main__":
