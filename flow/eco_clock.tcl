@@ -249,7 +249,8 @@ if {[info exists sourced]} {
     }
     set x [expr {$x / [llength $leaf_insts]}]
     set y [expr {$y / [llength $leaf_insts]}]
-    set name "clkport_$repeaters"
+    # Named after the round's folder, since each round has its own.
+    set name "[file tail [file dirname $::env(OUTPUT_DB)]]_clkport_$repeaters"
     set repeater [odb::dbInst_create $block $repeater_master $name]
     set output [odb::dbNet_create $block "${name}_y"]
     $output setSigType CLOCK

@@ -116,8 +116,13 @@ foreach net $held {
 }
 if {$mode eq "held"} { puts "eco: [llength $held] held nets given back their wires ($rewired had one from the router)" }
 set restored 0
+# A new guide goes to the head of its net's list, so they are created in
+# reverse to keep their order. With the order reversed, the next round's
+# clock ECO read its latest port register 45.8 ps after the mean on the
+# global routes' estimate, where the round before had read 25.3 ps on the
+# same held clock wires (runs/21_held_route.rst).
 foreach net $held {
-  foreach guide [dict get $guides [$net getName]] {
+  foreach guide [lreverse [dict get $guides [$net getName]]] {
     lassign $guide layer via_layer x1 y1 x2 y2 congested jumper to_term
     set new [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
     $new setIsJumper $jumper
