@@ -611,47 +611,55 @@ Routed ECO
 ----------
 
 The last port-skew, slew, setup and hold misses are repaired on the
-routed block by a scripted ECO (``make eco``) in two parts. It starts from
-``6_final.odb``, which it never writes, so a second run starts from the
-routed block again rather than from the last ECO.
+routed block by a scripted ECO (``make eco``) in three rounds, each in a
+folder of its own (``build/vtu/eco``, ``eco2`` and ``eco3``) and each
+repairing what the round before left, on sign-off's extraction of that
+round's database. The first round starts from ``6_final.odb``, which the
+ECO never writes, so a new ECO starts from the routed block again.
 
-The clock ECO (``flow/eco_clock.tcl``) comes first. Sign-off holds every
-register on a port path within 45.5 ps of the mean clock arrival, and on
-run 19 the fill buffer's registers under the north fill pins came 33 ps
-after it, because their leaf buffers hang on level-4 nets that run 50 to
-110 um north from the middle of the die (runs/20_clock_eco.rst). The
-session times the block on the global routes' estimate, which put the
-fill buffer within 2 ps of the offset that extraction gives. A leaf with
-eight or more port registers more than 25 ps after the mean gets a
-BUFx16f of its own at the centre of its group of leaves, fed from the net
-at the input of its parent buffer (repair buffers named ``wire*`` passed
-over), and buffers left without loads go. A single late port register
-moves to the nearest leaf of the same clock gate, within 45 um, whose
-registers arrive within 10 ps of the mean. The session writes the
-estimate of the nets it changed as a SPEF.
+Each round starts with the clock ECO (``flow/eco_clock.tcl``). Sign-off
+holds every register on a port path within 45.5 ps of the mean clock
+arrival, and on run 19 the fill buffer's registers under the north fill
+pins came 33 ps after it, because their leaf buffers hang on level-4
+nets that run 50 to 110 um north from the middle of the die
+(runs/20_clock_eco.rst). The session times the block on the global
+routes' estimate, which put the fill buffer within 2 ps of the offset
+that extraction gives. A leaf with eight or more port registers more
+than 25 ps after the mean gets a BUFx16f of its own at the centre of its
+group of leaves, fed from the net at the input of its parent buffer
+(repair buffers named ``wire*`` passed over), and buffers left without
+loads go. A single late port register moves to the nearest leaf of the
+same clock gate, within 45 um, whose registers arrive within 10 ps of the
+mean. The session writes the estimate of the nets it changed as a SPEF.
 
-The data ECO times against sign-off's extraction of the routed block,
-made before the clock ECO (``signoff run ... --only parasitics`` into
-``build/signoff/eco-extract``, or the folder given as ``ECO_EXTRACT``).
-``flow/spef_nets.py`` replaces the clock ECO's nets in that extraction by
-their estimate, in one file, since a second ``read_spef`` drops what the
-first annotated (the first try read two files and timed every other net
+The data ECO times against sign-off's extraction of the round's
+database, made before the clock ECO (``signoff run ... --only
+parasitics`` into ``build/signoff/eco-extract``, or the folder given as
+``ECO_EXTRACT``, then ``eco2-extract`` and ``eco3-extract``).
+``flow/spef_nets.py`` replaces the nets that a session changed by their
+estimate, in one file, since a second ``read_spef`` drops what the first
+annotated (the first try read two files and timed every other net
 without wires). Each session reads it with the SDC read between two reads
-of the SPEF, as sign-off does. The data ECO
-runs in four OpenROAD sessions, each writing a database in
-``build/vtu/eco``, and its routing session routes the clock ECO's nets
-too:
+of the SPEF, as sign-off does. The data ECO runs in four OpenROAD
+sessions, each writing a database in the round's folder, and its routing
+session routes the clock ECO's nets too:
 
 ==============  =========================================  ===================
 Session         Repairs                                    Loaded
 ==============  =========================================  ===================
 ``eco_clock``   leaves of late port registers              SS, ``func``,
                                                            estimated wires
-``eco_1``       slew and capacitance with 10% in hand,     SS and FF, ``func``
-                setup with 10 ps, hold with 15 ps          with scan freed
-``eco_2``       hold with 15 ps                            FF, ``func``
-``eco_3``       hold with 15 ps                            FF, ``shift``
-``eco_route``   detailed routing, antennas, fill           none
+``eco_1``       slew misses first (a stronger driver or    SS and FF, ``func``
+                a buffer), then slew and capacitance with  with scan freed
+                10% in hand, setup with 10 ps, hold with
+                15 ps
+``eco_2``       the same, on ``eco_1``'s estimate of the   as ``eco_1``
+                nets it rerouted
+``eco_3``       hold, what sign-off would fail             FF, ``func``
+``eco_4``       hold, what sign-off would fail             FF, ``shift``
+``eco_route``   detailed routing of the nets without       none
+                wires, every other wire held; antennas,
+                fill
 ==============  =========================================  ===================
 
 The hold sessions exist because sign-off times each mode at each corner
@@ -660,7 +668,7 @@ mean clock arrival, and with SS and FF loaded together that register is
 chosen for both corners. In run 08 the shift mode then read 11.7 ps more
 hold at FF on the shader data inputs than with FF alone (+10.1 against
 -1.6 ps). In shift mode the clock gates' test enables are held at 1,
-which OpenSTA passes no edge through, so ``eco_3`` frees ``scan_mode``
+which OpenSTA passes no edge through, so ``eco_4`` frees ``scan_mode``
 to time the gated registers as sign-off does.
 
 In each repair session a pin that hold repair leaves below 0 ps gets a
@@ -672,15 +680,24 @@ the fillers back with the masters they had. The stage fails on a Tcl
 error, on an SDC name that matches nothing, on an unconstrained endpoint,
 on any routing violation or antenna left after five passes, and on an
 unrouted net. Its result passes through ORFS's final report and GDS merge
-in ``build/vtu/eco`` and is copied to ``final.odb``, ``final.gds`` and
-``final.v``, which sign-off and our own scripts read. ``make signoff``
+in the round's folder, and the last round's is copied to ``final.odb``,
+``final.gds`` and ``final.v``, which sign-off and our own scripts read. ``make signoff``
 builds the ECO before the views and the sign-off run, and a new route
 puts the routed block back into ``final.*`` until the ECO has run again.
 
 The resizer times the nets it changes without wires, because the
-placement estimate cannot be mixed with a SPEF, and a later session sees
-no parasitics on the nets that an earlier one changed. Timing after the
-ECO is therefore judged only by sign-off on the new database.
+placement estimate cannot be mixed with a SPEF, so a repair that buffers
+or resizes a long wire looks better than it is. Each data session
+therefore ends with the global routes' estimate of the nets it rerouted
+(``estimate_parasitics -global_routing -spef_file``, one file per OpenSTA
+corner, ``eco_1_slow.spef`` and ``eco_1_fast.spef``), which the next
+session reads in place of their old wires; nets that the estimate leaves
+out keep their extracted parasitics, and ``spef_nets.py`` counts them.
+Each data session also mends, before ``repair_design``, the slew misses
+that it reads: a buffer or inverter driving pins over the limit becomes a
+size with at least twice the drive, and any other driver gets a BUFx6f at
+the centre of those pins. Timing after the ECO is judged by sign-off on
+the new database.
 
 The detailed router keeps the wires of every net that still has them and
 routes only the nets without, but each of its passes still visits the
@@ -692,7 +709,9 @@ beside spacing markers that a reloaded database shows even without an
 edit. On run 06 the router reached 38.7 GB a fifth of the way through its
 first pass on four threads, and the flow's route of run 09 peaked at
 44.8 GB. Before routing, the stage therefore waits until its own memory
-and the free memory add up to 44 GB, and fails after two hours.
+and the free memory add up to 44 GB, and fails after two hours. With the
+wires held (below), run 21's second round routed 2,773 nets in 16 min 39 s
+at 29.7 GB, where run 20's full route took 1 h 33 min at 47.6 GB.
 
 On run 19 the router stopped ten minutes into its first pass with
 DRT-1231, a pin without an access point, at the scan enable of a flop
@@ -710,10 +729,11 @@ the first try of ``flow/eco_route.sh``). Every net that kept its wires is
 marked special for the session, so that the router reads its wires as
 fixed shapes and routes only the nets without. Three details make this
 work, each found by a trial on run 20's database with the nets of the
-cells in a 4 um square released (``runs/21_held_route.rst``):
+cells in a 16 or 4 um square released (``runs/21_held_route.rst``):
 
-- the held nets' guides are kept aside and put back afterwards, since the
-  router rejects a special net's guides (DRT-0218);
+- the held nets' guides are kept aside and put back afterwards, in their
+  own order, since the router rejects a special net's guides (DRT-0218)
+  and the global routes' estimate in the next round reads them;
 - every pin's preferred access point is cleared first, or the router
   crashes when it writes the access points back (in
   ``dbITerm::setAccessPoint``);

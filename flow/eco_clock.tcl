@@ -27,6 +27,27 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Access points
+# The global routes' estimate puts a pin where its preferred access point
+# is. Before the routing session that holds the wires (flow/eco_route.tcl)
+# ran pin access at its end, it left access points only on the pins of
+# the nets it routed: after run 21's second round 217,247 pins, 18,918 of
+# them clock pins, had none, and the estimate read the latest port
+# register 45.8 ps after the mean where the round before had read 25.3 ps
+# on the same clock wires. Pin access therefore runs first wherever a pin
+# on a net lacks an access point.
+set missing 0
+foreach inst [$block getInsts] {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$term getPrefAccessPoints]] == 0} { incr missing }
+  }
+}
+if {$missing > 0} {
+  puts "eco_clock: $missing pins without an access point, pin access runs first"
+  pin_access
+}
 estimate_parasitics -global_routing
 
 # Limits
@@ -99,7 +120,7 @@ proc report_arrivals {label ports} {
   lassign [lindex $port_times end] late_time late_name
   puts [format "eco_clock %s: %d port registers, earliest %.1f ps (%s), latest %.1f ps (%s), %d more than 45.45 ps from the mean" \
     $label [llength $port_times] [expr {$early_time - $average}] $early_name [expr {$late_time - $average}] $late_name $over]
-  return [list $times $average]
+  return [list $times $average $over [expr {$late_time - $average}] [expr {$average - $early_time}]]
 }
 
 # Clock tree walk
@@ -135,7 +156,7 @@ proc leaf_sinks {net} {
 }
 
 set ports [port_registers]
-lassign [report_arrivals before $ports] times average
+lassign [report_arrivals before $ports] times average over_before late_before early_before
 eco_snapshot
 
 # Fillers, as in the data ECO's first session
@@ -286,7 +307,15 @@ set changed_nets [eco_legalize_and_release]
 global_route -end_incremental
 set base [file rootname $::env(OUTPUT_DB)]
 estimate_parasitics -global_routing -spef_file $base.spef
-report_arrivals after $ports
+# The edit must not leave the port registers further from their mean than
+# it found them. On run 21's third round, whose estimate read pins without
+# access points, the edit took 3 registers over the limit to 440 and the
+# latest from 45.8 to 96.3 ps; the stage now fails instead.
+lassign [report_arrivals after $ports] - - over_after late_after early_after
+if {$over_after > $over_before || $late_after > max($late_before, 45.45) || $early_after > max($early_before, 45.45)} {
+  error [format "eco_clock: the edit leaves %d port registers over 45.45 ps (before %d), latest %.1f ps (before %.1f), earliest %.1f ps before the mean (before %.1f)" \
+    $over_after $over_before $late_after $late_before $early_after $early_before]
+}
 write_db $::env(OUTPUT_DB)
 
 # Nets for the data ECO's parasitics

@@ -130,7 +130,12 @@ foreach net $held {
     incr restored
   }
 }
-if {$mode eq "held"} { puts "eco: $restored guides put back" }
+if {$mode eq "held"} {
+  puts "eco: $restored guides put back"
+  # The router wrote access points only for the pins of the nets it
+  # routed; the next round's estimates place every pin at its own.
+  pin_access
+}
 
 if {[detailed_route_num_drvs] > 0} {
   error "detailed routing ended with [detailed_route_num_drvs] violations, see $drc_report"
