@@ -727,9 +727,10 @@ cost 34 ps of setup.
 The routing session now holds the wires instead (``ECO_ROUTE_MODE=held``,
 the first try of ``flow/eco_route.sh``). Every net that kept its wires is
 marked special for the session, so that the router reads its wires as
-fixed shapes and routes only the nets without. Three details make this
-work, each found by a trial on run 20's database with the nets of the
-cells in a 16 or 4 um square released (``runs/21_held_route.rst``):
+fixed shapes and routes only the nets without. Four details make this
+work, the first three found by trials on run 20's database with the nets
+of the cells in a 16 or 4 um square released, the last by run 21's third
+round (``runs/21_held_route.rst``):
 
 - the held nets' guides are kept aside and put back afterwards, in their
   own order, since the router rejects a special net's guides (DRT-0218)
@@ -739,7 +740,15 @@ cells in a 16 or 4 um square released (``runs/21_held_route.rst``):
   ``dbITerm::setAccessPoint``);
 - each held net's wire is detached and a copy is given to the router,
   since the router rewrites or drops the wires of special nets; the
-  original is attached again afterwards.
+  original is attached again afterwards;
+- pin access runs at the end, since the router writes access points only
+  for the pins of the nets it routed, and the global routes' estimate
+  places a pin at its access point: without them the next round's clock
+  estimate read the latest port register 45.8 ps after the mean on clock
+  wires that had not changed, and its clock ECO made that 96.3 ps. The
+  clock ECO therefore also runs pin access first where pins lack access
+  points, and fails when its edit leaves the port registers further from
+  their mean than it found them.
 
 Should the held session fail, the second try routes every signal net
 again from its guides (``ECO_ROUTE_MODE=full``, or ``ECO_FULL_ROUTE=1``

@@ -32,11 +32,12 @@ set_propagated_clock [all_clocks]
 # The global routes' estimate puts a pin where its preferred access point
 # is. Before the routing session that holds the wires (flow/eco_route.tcl)
 # ran pin access at its end, it left access points only on the pins of
-# the nets it routed: after run 21's second round 217,247 pins, 18,918 of
-# them clock pins, had none, and the estimate read the latest port
+# the nets it routed: after run 21's second round 219,096 pins, 18,918
+# clock pins among them, had none, and the estimate read the latest port
 # register 45.8 ps after the mean where the round before had read 25.3 ps
-# on the same clock wires. Pin access therefore runs first wherever a pin
-# on a net lacks an access point.
+# on the same clock wires; with pin access run first it read 25.3 ps
+# again. Pin access therefore runs first wherever a pin on a net lacks an
+# access point.
 set missing 0
 foreach inst [$block getInsts] {
   foreach term [$inst getITerms] {

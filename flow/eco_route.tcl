@@ -15,13 +15,15 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # the pin's access points lies in that window. So, with ECO_ROUTE_MODE=held,
 # every net that kept its wires is marked special for the session: the
 # router reads its wires as fixed shapes and routes only the nets without
-# wires. Three things make that work (runs/21_held_route.rst): the held
+# wires. Four things make that work (runs/21_held_route.rst): the held
 # nets' guides, which the router rejects for a special net (DRT-0218), are
 # kept aside and put back afterwards, since the next session's global
 # route starts from them; every pin's preferred access point is cleared,
-# or the router crashes writing them back (dbITerm::setAccessPoint); and
-# the router gets a copy of each held wire, since it drops the wires of
-# special nets, while the original is detached and attached again after.
+# or the router crashes writing them back (dbITerm::setAccessPoint); the
+# router gets a copy of each held wire, since it drops the wires of
+# special nets, while the original is detached and attached again after;
+# and pin access runs at the end, since the router writes access points
+# only for the pins of the nets it routed.
 # With ECO_ROUTE_MODE=full every signal wire is destroyed and the block is
 # routed again from its guides; clock nets keep their wires.
 set mode $::env(ECO_ROUTE_MODE)
