@@ -142,10 +142,11 @@ inputs_eco = flow/budgets.tcl flow/eco_clock.tcl flow/eco.tcl flow/eco_common.tc
 ECO_STAGE = $(STAGE_ENV) SPEF_DIR=$(abspath $(3))/$(4) /usr/bin/time -f '$(1) %e s %M KB' -a -o $(BUILD)/logs/stage_times.txt \
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/$(2).tcl 2>&1 | tee $(3)/logs/$(1).log
 
-# A routing session that stops on DRT-1231 runs again as flow/eco_route.sh
-# describes; ECO_FULL_ROUTE=1 starts by routing every signal net again. The
-# clock ECO took the fillers out, so its list puts them back.
-ECO_FULL_ROUTE ?= 0
+# The routing session routes every signal net again from its guides;
+# ECO_HELD_ROUTE=1 first tries to hold the untouched wires, which left
+# shorts on run 21 (flow/eco_route.sh). The clock ECO took the fillers
+# out, so its list puts them back.
+ECO_HELD_ROUTE ?= 0
 
 # One round: $(1) its folder, $(2) and $(3) the routed database and GDS it
 # starts from, $(4) the folder of its extraction, $(5) the SDC that goes
@@ -206,7 +207,7 @@ $(1)/eco_4.odb: $(1)/eco_3.odb
 
 $(1)/6_1_fill.odb: $(1)/eco_4.odb
 	$$(STAGE_ENV) OPENROAD=$$(OPENROAD) NUM_CORES=$$(NUM_CORES) STAGE_TIMES=$$(BUILD)/logs/stage_times.txt \
-	ECO_FULL_ROUTE=$$(ECO_FULL_ROUTE) flow/eco_route.sh $(1) $$< $(1)/eco_clock.fillers
+	ECO_HELD_ROUTE=$$(ECO_HELD_ROUTE) flow/eco_route.sh $(1) $$< $(1)/eco_clock.fillers
 	cp $(5) $(1)/6_1_fill.sdc
 
 $(1)/6_final.gds: $(1)/6_1_fill.odb
@@ -216,12 +217,16 @@ $(1)/6_final.gds: $(1)/6_1_fill.odb
 	cp $(1)/6_final.v $$(BUILD)/final.v
 endef
 
-# Three rounds: each repairs what the one before left, timed on that
-# one's own extraction (runs/21_held_route.rst).
-ECO = $(BUILD)/eco3
+# Up to three rounds (ECO_ROUNDS): each repairs what the one before left,
+# timed on that one's own extraction. The default is one, since a round
+# whose routing session routes every signal net again moves the wires that
+# the next round's repairs were timed on (runs/20_clock_eco.rst,
+# runs/21_held_route.rst).
+ECO_ROUNDS ?= 1
+ECO = $(BUILD)/$(word $(ECO_ROUNDS),eco eco2 eco3)
 $(eval $(call eco_round,$(BUILD)/eco,$(BUILD)/6_final.odb,$(BUILD)/6_final.gds,$(ECO_EXTRACT),$(BUILD)/6_final.sdc))
 $(eval $(call eco_round,$(BUILD)/eco2,$(BUILD)/eco/6_final.odb,$(BUILD)/eco/6_final.gds,build/signoff/eco2-extract,$(BUILD)/eco/6_1_fill.sdc))
-$(eval $(call eco_round,$(ECO),$(BUILD)/eco2/6_final.odb,$(BUILD)/eco2/6_final.gds,build/signoff/eco3-extract,$(BUILD)/eco2/6_1_fill.sdc))
+$(eval $(call eco_round,$(BUILD)/eco3,$(BUILD)/eco2/6_final.odb,$(BUILD)/eco2/6_final.gds,build/signoff/eco3-extract,$(BUILD)/eco2/6_1_fill.sdc))
 
 # Targets
 PLACED ?= $(BUILD)/8_detail_place.odb

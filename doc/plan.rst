@@ -611,10 +611,10 @@ Routed ECO
 ----------
 
 The last port-skew, slew, setup and hold misses are repaired on the
-routed block by a scripted ECO (``make eco``) in three rounds, each in a
-folder of its own (``build/vtu/eco``, ``eco2`` and ``eco3``) and each
-repairing what the round before left, on sign-off's extraction of that
-round's database. The first round starts from ``6_final.odb``, which the
+routed block by a scripted ECO (``make eco``) in one to three rounds
+(``ECO_ROUNDS``, one by default), each in a folder of its own
+(``build/vtu/eco``, ``eco2`` and ``eco3``) and each repairing what the
+round before left, on sign-off's extraction of that round's database. The first round starts from ``6_final.odb``, which the
 ECO never writes, so a new ECO starts from the routed block again.
 
 Each round starts with the clock ECO (``flow/eco_clock.tcl``). Sign-off
@@ -657,8 +657,9 @@ Session         Repairs                                    Loaded
                 nets it rerouted
 ``eco_3``       hold, what sign-off would fail             FF, ``func``
 ``eco_4``       hold, what sign-off would fail             FF, ``shift``
-``eco_route``   detailed routing of the nets without       none
-                wires, every other wire held; antennas,
+``eco_route``   detailed routing of every signal net from  none
+                its guides (or, with ``ECO_HELD_ROUTE``,
+                of the nets without wires); antennas,
                 fill
 ==============  =========================================  ===================
 
@@ -711,7 +712,8 @@ first pass on four threads, and the flow's route of run 09 peaked at
 44.8 GB. Before routing, the stage therefore waits until its own memory
 and the free memory add up to 44 GB, and fails after two hours. With the
 wires held (below), run 21's second round routed 2,773 nets in 16 min 39 s
-at 29.7 GB, where run 20's full route took 1 h 33 min at 47.6 GB.
+at 29.7 GB, where run 20's full route took 1 h 33 min at 47.6 GB, but
+that route left shorts.
 
 On run 19 the router stopped ten minutes into its first pass with
 DRT-1231, a pin without an access point, at the scan enable of a flop
@@ -724,11 +726,16 @@ points lies in the window. Run 20 therefore routed every signal net again
 from its guides, which replaced the wires the ECO had been timed on and
 cost 34 ps of setup.
 
-The routing session now holds the wires instead (``ECO_ROUTE_MODE=held``,
-the first try of ``flow/eco_route.sh``). Every net that kept its wires is
+A routing session that holds the wires instead was tried on run 21
+(``ECO_HELD_ROUTE=1``, then ``ECO_ROUTE_MODE=held`` in
+``flow/eco_route.sh``), and it is not the default: the router reported no
+violation, but sign-off found 1,136 shorts, and 141 spacing markers in the
+100 of 500 windows its deck ran on, between
+the nets it routed and the held wires, which the router does not take as
+obstacles in the form given to it. Every net that kept its wires is
 marked special for the session, so that the router reads its wires as
-fixed shapes and routes only the nets without. Four details make this
-work, the first three found by trials on run 20's database with the nets
+fixed shapes and routes only the nets without. Four details were needed
+before the router would run it through, the first three found by trials on run 20's database with the nets
 of the cells in a 16 or 4 um square released, the last by run 21's third
 round (``runs/21_held_route.rst``):
 
@@ -750,9 +757,15 @@ round (``runs/21_held_route.rst``):
   points, and fails when its edit leaves the port registers further from
   their mean than it found them.
 
-Should the held session fail, the second try routes every signal net
-again from its guides (``ECO_ROUTE_MODE=full``, or ``ECO_FULL_ROUTE=1``
-from the start). Clock nets then keep their wires. The experiments also
+The held wires reach the router as a special net's ordinary wires, and
+the shorts suggest that the router does not check its own wires against
+those (an inference from sign-off's result, not read in its source);
+``signoff help closing`` gives them as special wires (boxes) instead,
+which has not been tried. The default session routes every signal net again from its
+guides (``ECO_ROUTE_MODE=full``), as run 20 did, and the same follows a
+failed held session. Clock nets then keep their wires. Since such a route
+moves the wires that a next round was timed on, ``make eco`` runs one
+round unless ``ECO_ROUNDS`` (up to 3) asks for more. The experiments also
 showed that the global router's incremental pass is needed: nets whose
 wires are destroyed by hand get no guides and are left unrouted without a
 warning.

@@ -5,19 +5,23 @@
 # usage: flow/eco_route.sh FOLDER INPUT_DB FILLER_LIST
 # environment: OPENROAD, NUM_CORES, STAGE_TIMES and the stages' FLOW_DIR
 #
-# The first session holds the wires of every net that kept them and routes
-# the rest (ECO_ROUTE_MODE=held). If it fails, for any reason that its log
-# gives, the second session routes every signal net again from its guides
-# (ECO_ROUTE_MODE=full); ECO_FULL_ROUTE=1 starts with that.
+# The session routes every signal net again from its guides
+# (ECO_ROUTE_MODE=full). With ECO_HELD_ROUTE=1 a first session holds the
+# wires of every net that kept them and routes the rest
+# (ECO_ROUTE_MODE=held), and the full route follows if it fails. The held
+# route is not the default: on run 21 the router, which reported no
+# violation, left 1,136 shorts and spacing errors between the nets it
+# routed and the held wires, which it does not see as obstacles in the
+# form given to it (runs/21_held_route.rst).
 set -euo pipefail
 folder=$1
 input=$2
 fillers=$3
 log=$folder/logs/eco_route.log
 mkdir -p "$folder/logs"
-modes=(held full)
-if [[ ${ECO_FULL_ROUTE:-0} == 1 ]]; then
-  modes=(full)
+modes=(full)
+if [[ ${ECO_HELD_ROUTE:-0} == 1 ]]; then
+  modes=(held full)
 fi
 for mode in "${modes[@]}"; do
   echo "eco_route: routing with ECO_ROUTE_MODE=$mode"

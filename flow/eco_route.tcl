@@ -13,9 +13,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # unrouted). It builds a pin of a net that it reads with wires from every
 # wire end that lies on the pin inside its window, and fails when none of
 # the pin's access points lies in that window. So, with ECO_ROUTE_MODE=held,
-# every net that kept its wires is marked special for the session: the
-# router reads its wires as fixed shapes and routes only the nets without
-# wires. Four things make that work (runs/21_held_route.rst): the held
+# every net that kept its wires is marked special for the session, so that
+# the router would read its wires as fixed shapes and route only the nets
+# without. It is not the default (flow/eco_route.sh): on run 21 the router
+# reported no violation, but sign-off found 1,136 shorts between the nets
+# it routed and the held wires. Four things were needed before the router
+# would run it through (runs/21_held_route.rst): the held
 # nets' guides, which the router rejects for a special net (DRT-0218), are
 # kept aside and put back afterwards, since the next session's global
 # route starts from them; every pin's preferred access point is cleared,

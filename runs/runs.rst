@@ -27,6 +27,7 @@ Run  Commit        Stage reached    WNS (ps)    TNS (ns)    Hold    Overflow  DR
 18   25ada75*      global route     -180.2      -23.88      -38.3   0         --   --              18_legalization
 19   9bb0416       GDS, sign-off    -6.7        -0.019      -17.5   0         0    27,915 (62%)    19_fill_strip
 20   5dce028*      ECO, sign-off    -40.7       -0.304      -0.7    0         0    27,978 (62%)    20_clock_eco
+21   c5067cf*      ECO, sign-off    +10.8       0           +8.2    0         0    28,083 (62%)    21_held_route
 ===  ============  ===============  ==========  ==========  ======  ========  ===  ==============  =====================
 
 Run 02 is the synthesis with ``LANES = 1`` that decided the lane count.
@@ -72,3 +73,9 @@ leaves of late port registers, repair, and one routing session of every
 signal net); its slack and hold are sign-off's, its DRC count the
 router's, and its area ``make check``'s on the final database
 (``20_clock_eco``).
+Run 21 is run 20's final database after ECO rounds 2 and 3 with held
+wires (commits 7ece47d to c5067cf, as ``21_held_route`` lists); its slack
+and hold are sign-off's on the extraction of its own wires, its DRC count
+the router's, and its area ``make check``'s. Sign-off found 1,136 shorts
+(LVS) and 141 spacing markers (DRC) that the router did not report, so
+its slack is not closure.

@@ -10,28 +10,27 @@ SystemVerilog with a Python reference model, hardened flat in ASAP7 at
 OpenROAD stages to detailed placement and scan stitching, and ORFS's clock
 tree, routing and GDS steps.
 
-![Routed block, run 20](runs/images/vtu_routed.png)
+![Routed block, run 21](runs/images/vtu_routed.png)
 
-The picture is run 20, run 19's routed block after its ECO: data banks along the north
+The picture is run 21, run 19's routed block after three ECO rounds: data banks along the north
 edge in two mirrored pairs, queue and tag macros in the north-west corner,
 the staging file at the centre, the shader port on the west edge and the
 register port, clocks and scan pins on the south edge.
 
 **The block is not signed off.** The latest whole `signoff run` is
-recorded (`runs/signoff.csv` holds run 20's figures). Run 20
-(`runs/20_clock_eco.rst`) is run 19's routed block (the flow of commit
-9bb0416) after the ECO of commit 5dce028: a clock ECO that gave the fill
-buffer's leaves a buffer of their own, then slew, setup and hold repair,
-and one routing session in which every signal net was routed again from
-its guides. It ends in SIGNOFF FAIL on setup at SS (-40.7 ps over 16
-endpoints, from one address-unit register into the coalescer), hold at FF
-(-0.7 ps at one scan input) and slew (44 pins over at SS). Port skew,
-which failed on run 19 at 98 registers, now passes, and so do the
-rebuilt views.
-The repairs were timed on run 19's wires, and the full reroute moved
-them: run 19 before its ECO read -6.7 ps, 51 hold misses and 23 slew pins.
-Every check of function, layout, extraction, IR drop, the views and the
-RTL comparison passes. The open items are listed in `signoff/pending`.
+recorded (`runs/signoff.csv` holds run 21's figures). Run 21
+(`runs/21_held_route.rst`) is run 20's final database taken through two
+more ECO rounds whose routing sessions held every wire they did not touch.
+On its own extraction it meets setup (+10.8 ps at SS), hold (+8.2 ps at
+FF), slew and port skew, but it fails LVS with 1,136 shorts and DRC with
+141 spacing markers: the router, which reported no violation, ran its new
+wires into the held ones. Its timing passes therefore do not close those
+items, and the flow's ECO is back to routing every signal net again (run
+20's route, `runs/20_clock_eco.rst`), which ended in SIGNOFF FAIL on setup
+(-40.7 ps over 16 endpoints), hold (-0.7 ps) and slew (44 pins). Run 21
+also shows that a route that keeps the repaired wires closes timing here:
+its second round, timed on run 20's extraction, left no setup or hold miss
+on its own. The open items are listed in `signoff/pending`.
 
 The RTL has changed since run 09 (commit 4d07fe0, `runs/10_slot_lines.rst`):
 the coalescer's slot lines select candidate lines summed a cycle earlier,
@@ -58,22 +57,22 @@ The table below is run 09's unless a row says otherwise.
 | Quad interval, sustained all-hit stream | at most 2.0 cycles | 2.00 | sign-off's bench, run 20 (commit 5dce028's ECO on run 19) |
 | All-hit quad latency | at most 28 cycles | 26 | sign-off's bench, run 20 |
 | Die area | at most 47,200 um2 | 47,128 um2 (246.9 x 190.9 um, core 242.6 x 186.6 um, fixed in the floorplan stage) | run 09 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty, 909 ps | WNS at least 0 | run 20: -40.7 ps, 16 endpoints, TNS -0.304 ns, `u_addr.out_record[295]` into the coalescer; run 19 before its ECO: -6.7 ps, 5 endpoints; run 09: -65.2 ps | run 20 (commit 5dce028's ECO on run 19, commit 9bb0416); runs 19 and 09 |
-| Hold at SS, TT and FF, 8 ps uncertainty | not negative | run 20: -0.7 ps at FF at one scan input, in both modes; run 19 before its ECO: -17.5 ps at FF over 51 scan inputs | run 20; run 19 |
-| Slew and capacitance | Liberty's limits | run 20: 44 pins over at SS, worst 402.2 ps, 14 at TT, 5 at FF; run 19 before its ECO: 23 at SS; run 09: no pin over | run 20; runs 19 and 09 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty, 909 ps | WNS at least 0 | run 21: +10.8 ps, but on a layout with 1,136 shorts; run 20: -40.7 ps, 16 endpoints, TNS -0.304 ns, `u_addr.out_record[295]` into the coalescer; run 19 before its ECO: -6.7 ps | run 21 (commit c5067cf, ECO rounds 2 and 3 on run 20); runs 20 and 19 |
+| Hold at SS, TT and FF, 8 ps uncertainty | not negative | run 21: +8.2 ps at FF, on a layout with shorts; run 20: -0.7 ps at FF at one scan input, in both modes; run 19 before its ECO: -17.5 ps at FF over 51 | run 21; runs 20 and 19 |
+| Slew and capacitance | Liberty's limits | run 21: no pin over, on a layout with shorts; run 20: 44 pins over at SS, worst 402.2 ps; run 09: no pin over | run 21; runs 20 and 09 |
 | Clock-pin slew | at most 60 ps at TT | 42.4 ps, no pin over; run 16: 199.9 ps at 5 pins | run 20; run 16 |
 | Port budgets (365 ps shader, 500 ps L2, 2 ns register port) | in the SDC from the mean clock arrival | sign-off's `sdc`, `constrained` and `exceptions` checks pass; worst port slack by interface in `doc/integration.rst` | run 09 |
 | Skew at the port registers | within 5% of the period or 30 ps of the mean | run 20: 24.9 ps at SS, 23.9 ps at TT, 23.2 ps at FF, none of the 1,165 `clk_core` port registers over 45.5 ps; run 19: 59.4 ps at SS, 98 over | run 20; run 19 |
-| SLVT share | at most 35% of cells | 15.7% | run 20, `make check` |
+| SLVT share | at most 35% of cells | 15.6% | run 21, `make check` |
 | Utilization at the start, core shape | 54%, 1.3 wide to 1 tall | 54.5%, aspect 1.300; 58.6% placed at the end (run 09). The outline is fixed at the RTL freeze's 54%, and the present RTL fills 57.3% of it at synthesis | run 09 and run 10, `make check` |
-| Staging file's placed box | at most a fifth of the core | 12.1% of the core | run 20, `make check` |
+| Staging file's placed box | at most a fifth of the core | 12.1% of the core | run 21, `make check` |
 | Pins | shader west, L2 north, the rest south | met | run 09, `make check` |
 | Signal layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, power pins on M9; sign-off's `routing` check passes | run 09 |
-| DRC and LVS | no violation | both pass (LVS traces metal to the cell pins, since the kit has no LVS deck) | run 20 |
+| DRC and LVS | no violation | run 21: LVS 1,136 shorts, DRC 141 spacing markers in 100 of 500 windows, left by its held routes; run 20: both pass (LVS traces metal to the cell pins, since the kit has no LVS deck) | run 21; run 20 |
 | RTL against the layout | every register proved | 17,053 of 17,053 registers, 216 of 216 outputs | run 20 |
 | Scan | 16 chains within one flop, lockup latch at each change of clock | 16 chains of 1,046 and 1,047 flops, 2 lockup latches; shift simulation passes on the final netlist | run 20 |
 | Four-state reset | no control output unknown after reset | passes on the final netlist | run 20 |
-| Idle power after 1,000 request-free cycles | at most 15% of the sustained workload's | 5.8% (3.65 against 62.61 mW, TT, final database) | run 20, `make idle-power` |
+| Idle power after 1,000 request-free cycles | at most 15% of the sustained workload's | 5.8% (3.65 against 62.69 mW, TT, final database) | run 21, `make idle-power` |
 | Static IR drop | within 3% per rail | 1.34% on VDD, 1.26% on VSS | run 20 |
 | Cells | estimate 50,000; limits ceiling 100,000 | 124,792 at synthesis (the size check passes at 1.5 times) | run 09 |
 
@@ -111,13 +110,16 @@ Closed:
   slew, static IR drop and the RTL comparison, which failed on run 06,
   now pass (`runs/09_routed.rst`).
 - The project's floorplan and scan check, scan shift, four-state and idle
-  power scripts pass on run 20's final database.
-- The scripted ECO (`make eco`, part of `make signoff`): a clock ECO that
-  brings late port registers towards the mean arrival, then slew, setup
-  and hold repair on sign-off's extraction, in one routing session
-  (run 20).
+  power scripts pass on run 21's final database.
+- The scripted ECO (`make eco`, part of `make signoff`), in one to three
+  rounds:
+  a clock ECO that brings late port registers towards the mean arrival
+  (run 20), then slew, setup and hold repair on sign-off's extraction and
+  on the estimate of what the session before rerouted, and a routing
+  session (run 21; its held-wire route, which left shorts, only with
+  `ECO_HELD_ROUTE=1`).
 - Hand-off views: `make views` builds them, `make check-views` runs three
-  checks of our own, and the LEF and both Liberty files from run 20 are
+  checks of our own, and the LEF and both Liberty files from run 21 are
   committed under `views/`. `make power`, `make clock-latency`,
   `make port-budgets`, `make pin-map` and `make known-risks` give the
   figures of `doc/integration.rst`.
@@ -126,31 +128,25 @@ Closed:
 
 Open (each sign-off item with its figure in `signoff/pending`):
 
-- Setup at SS: run 20 reads -40.7 ps over 16 endpoints, 12 of them from
-  `u_addr.out_record[295]` into the coalescer's `quad_set` registers
-  (`runs/20_clock_eco.rst`). Run 19 read -6.7 ps before its ECO, whose
-  repair cleared setup in the resizer's figure on run 19's wires; the
-  ECO's routing session then routed every signal net again, and those
-  wires were not the ones repaired against.
-- Hold at FF: run 20 reads -0.7 ps at one scan input
-  (`u_coalesce.pass_first_even[56]/SI`); run 19 read -17.5 ps over 51.
-- Slew: run 20 has 44 pins over 320 ps at SS (worst 402.2 ps); run 19
-  had 23.
-- The ECO's routing session stops with DRT-1231 (a pin without an
-  access point) at flops that the ECO did not touch, on run 19's block
-  even with nothing but the clock ECO's 9 nets changed. Destroying the
-  wires around the first such pin moved the stop to a second one. The
-  session therefore routes every signal net again after such a stop
-  (`ECO_FULL_ROUTE=1` from the start), which took 1 h 33 min and changed
-  setup by 34 ps. A repair margin that covers that change, or a route
-  that keeps the repaired wires, is the next step.
+- LVS and DRC: run 21's held routes left 1,136 shorts and spacing
+  errors between new and held wires (`runs/21_held_route.rst`). The held
+  route is therefore not the default; giving the router the held wires as
+  special wires (boxes) is the next thing to try.
+- Setup, hold and slew: run 21 meets them on its own extraction, but on a
+  layout with shorts. With the full route that the flow now uses again,
+  run 20 read -40.7 ps of setup over 16 endpoints, -0.7 ps of hold and 44
+  slew pins, because routing every signal net again moved the wires that
+  its repairs were timed on.
+- The database that the record rests on is run 19's routed block with
+  run 20's and run 21's ECO rounds; a rebuild from committed files (tree,
+  routes, ECO) has not been run since the tree stage's scripts changed.
 - The Liberty views carry no OCV derate, so input setup and hold read
   better than sign-off's (`doc/integration.rst`).
 - The block is well over the cell estimate (runs/02_lane_count.rst,
   runs/04_clock_gates.rst), and hold repair adds some 12,400 buffers,
   most of them on scan paths.
 - Release 1.0 waits for SIGNOFF PASS.
-- The committed views (`views/`) come from run 20's database, which is
+- The committed views (`views/`) come from run 21's database, which is
   not signed off.
 
 Noted:
@@ -200,7 +196,7 @@ database and the floorplan and scan check.
 | `make clock-latency`, `port-budgets`, `pin-map`, `known-risks` | the integration figures of the final database |
 | `make power` | idle and full-load power at TT and SS, per copy and for 96 copies |
 | `make mode-timing` | both modes at SS and FF on a placed or routed database (`MODE_DB=`) |
-| `make eco` | the scripted ECO on the routed block: clock leaves of late port registers, then slew, setup and hold, one routing session (`ECO_FULL_ROUTE=1` routes every signal net again from its guides) |
+| `make eco` | the scripted ECO on the routed block, in rounds in `build/vtu/eco`, `eco2` and `eco3`, each on sign-off's extraction of the one before: clock leaves of late port registers, then slew, setup and hold twice (the second time on the first one's estimate), hold per mode at FF, and one routing session of every signal net (`ECO_ROUNDS=` 1 to 3, one by default; `ECO_HELD_ROUTE=1` holds the untouched wires, which left shorts on run 21) |
 | `make image` | the layout picture of the final database |
 | `make model` | the Murphi models and their counterexamples |
 | `make test` | bench, mutants, reference model and vectors |
