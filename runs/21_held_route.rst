@@ -104,7 +104,8 @@ Session      Setup at SS (before)         Hold (before)                  Slew pi
 ``eco_4``    none                         none (shift, FF)               2, 2
 ===========  ===========================  =============================  =====================
 
-``eco_1`` changed 780 cells and rerouted 1,570 nets, ``eco_2`` 588 cells
+Each "after" count is the session's own, with the nets it changed timed
+without wires. ``eco_1`` changed 780 cells and rerouted 1,570 nets, ``eco_2`` 588 cells
 and 1,178 nets; the hold sessions changed nothing. ``eco_1`` read the same
 setup, hold and slew figures as run 20's sign-off. The 18 slew pins that
 ``eco_2`` left lie on three nets: ``net20623`` (``place20623``, changed by
@@ -128,7 +129,8 @@ otherwise a BUFx6f at the centre of those pins (``eco_mend_slew``). On
 round 2's ``eco_2`` database it made ``place20623`` a BUFx12f and
 ``wire42866`` and ``wire42883`` BUFx6f, and the session's count fell from
 18 pins to 2 (a trial session, not written). Round 3 is the first round
-with it, and ``make eco`` now runs three rounds.
+with it. Commit 7ece47d also made ``make eco`` run three rounds; since
+commit a129161 it runs one unless ``ECO_ROUNDS`` asks for more.
 
 Round 3
 -------
@@ -184,9 +186,13 @@ pending list emptied, since the ECO targeted each of its rows. ``make
 check``, ``scan-sim``, ``four-state`` and ``idle-power`` pass on the final
 database: SLVT 15.6% of cells, staging box 12.1% of the core, placed
 utilization 62.1%, 16 chains of 1,046 and 1,047 flops with 2 lockup
-latches, idle power 5.8% of the steady 62.7 mW.
+latches, idle power 5.8% of the steady 62.7 mW. ``make check-views``,
+run beside and after the sign-off run on its extraction, passes: the
+LEF's outline and pins equal the database's, both Liberty files hold
+every port and arc, and the wrapper's 2,222 port slacks lie within 16 ps
+of the block's at SS and FF (8 min 18 s).
 ``signoff run signoff/vtu.toml --record -j 8`` ran on that commit in run
-19's build folder:
+19's build folder::
 
    SIGNOFF FAIL vtu (not signed off): 26 passed; failed: routing, drc, lvs; not applicable: frozen, antenna, levels, faults, record
 
