@@ -138,7 +138,8 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 # sign-off reads. A new route puts the routed block back into final.*.
 ECO_EXTRACT ?= build/signoff/eco-extract
 inputs_eco = flow/budgets.tcl flow/eco_clock.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_hold.tcl flow/eco_route.tcl \
-	flow/eco_route.sh flow/spef_nets.py flow/constraints/vtu_func.sdc flow/constraints/vtu_shift.sdc
+	flow/eco_route.sh flow/spef_nets.py flow/wire_shapes.py flow/wire_shorts.tcl flow/constraints/vtu_func.sdc \
+	flow/constraints/vtu_shift.sdc
 ECO_STAGE = $(STAGE_ENV) SPEF_DIR=$(abspath $(3))/$(4) /usr/bin/time -f '$(1) %e s %M KB' -a -o $(BUILD)/logs/stage_times.txt \
 	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/$(2).tcl 2>&1 | tee $(3)/logs/$(1).log
 
@@ -422,7 +423,7 @@ image: $(FINAL_DB)
 # Bench, mutants and reference model
 test:
 	signoff run signoff/vtu.toml --only lock,design,bench,mutants
-	python3 -m pytest -q model
+	python3 -m pytest -q model flow/tests
 	python3 model/gen_vectors.py --check
 
 # Protocol models (Rumur), outside CI

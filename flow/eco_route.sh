@@ -9,10 +9,10 @@
 # (ECO_ROUTE_MODE=full). With ECO_HELD_ROUTE=1 a first session holds the
 # wires of every net that kept them and routes the rest
 # (ECO_ROUTE_MODE=held), and the full route follows if it fails. The held
-# route is not the default: on run 21 the router, which reported no
-# violation, left 1,136 shorts and spacing errors between the nets it
-# routed and the held wires, which it does not see as obstacles in the
-# form given to it (runs/21_held_route.rst).
+# session gives the router the held wires as special boxes, and fails if
+# a net that it routed overlaps another net's wire (flow/wire_shorts.tcl).
+# On run 21, when the held wires were given as ordinary wires, the router
+# reported no violation but left 1,136 shorts (runs/21_held_route.rst).
 set -euo pipefail
 folder=$1
 input=$2

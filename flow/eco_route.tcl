@@ -13,30 +13,45 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # unrouted). It builds a pin of a net that it reads with wires from every
 # wire end that lies on the pin inside its window, and fails when none of
 # the pin's access points lies in that window. So, with ECO_ROUTE_MODE=held,
-# every net that kept its wires is marked special for the session, so that
-# the router would read its wires as fixed shapes and route only the nets
-# without. It is not the default (flow/eco_route.sh): on run 21 the router
-# reported no violation, but sign-off found 1,136 shorts between the nets
-# it routed and the held wires. Four things were needed before the router
-# would run it through (runs/21_held_route.rst): the held
-# nets' guides, which the router rejects for a special net (DRT-0218), are
-# kept aside and put back afterwards, since the next session's global
-# route starts from them; every pin's preferred access point is cleared,
-# or the router crashes writing them back (dbITerm::setAccessPoint); the
-# router gets a copy of each held wire, since it drops the wires of
-# special nets, while the original is detached and attached again after;
-# and pin access runs at the end, since the router writes access points
-# only for the pins of the nets it routed.
+# every net that kept its wires is marked special for the session, and the
+# router routes only the nets without. The router reads a special net's
+# special wiring alone, so each held net gets its wire's segments, vias and
+# patches as special wires, drawn exactly (no end extension): on run 21,
+# held nets given their ordinary wire were no obstacle, and sign-off found
+# 1,136 shorts between them and the nets routed (runs/21_held_route.rst).
+# Four more things were needed before the router would run it through
+# (runs/21_held_route.rst): the held nets' guides, which the router rejects
+# for a special net (DRT-0218), are kept aside and put back afterwards,
+# since the next session's global route starts from them; every pin's
+# preferred access point is cleared, or the router crashes writing them back
+# (dbITerm::setAccessPoint); each held net's wire is detached for the
+# session and attached again after; and pin access runs at the end, since
+# the router writes access points only for the pins of the nets it routed.
+# After the route, the nets routed are checked for shorts against every
+# other net's wire (flow/wire_shapes.py), and the session fails if there is
+# one.
 # With ECO_ROUTE_MODE=full every signal wire is destroyed and the block is
 # routed again from its guides; clock nets keep their wires.
 set mode $::env(ECO_ROUTE_MODE)
+set folder [file dirname $::env(OUTPUT_DB)]
 set held {}
 set guides {}
 set originals {}
+
+source [file join [file dirname [info script]] wire_shorts.tcl]
+
 if {$mode eq "held"} {
+  set tech [ord::get_db_tech]
+  set patches [eco_patches $folder/eco_route_in]
   set guide_count 0
+  set box_count 0
+  set routed_nets {}
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] eq "NULL"} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend routed_nets [$net getName] }
+      continue
+    }
     set kept {}
     foreach guide [$net getGuides] {
       set box [$guide getBox]
@@ -47,8 +62,31 @@ if {$mode eq "held"} {
     dict set guides [$net getName] $kept
     $net clearGuides
     set original [$net getWire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set rects {}
+    foreach shape [eco_wire_shapes $original] {
+      if {[lindex $shape 0] eq "V"} {
+        lassign $shape - via x y
+        odb::dbSBox_create $swire $via $x $y STRIPE
+      } else {
+        lappend rects [lrange $shape 1 end]
+      }
+    }
+    if {[dict exists $patches [$net getName]]} {
+      foreach patch [dict get $patches [$net getName]] {
+        lassign $patch layer x1 y1 x2 y2
+        lappend rects [list [$tech findLayer $layer] $x1 $y1 $x2 $y2]
+      }
+    }
+    foreach rect $rects {
+      lassign $rect layer x1 y1 x2 y2
+      # The router takes a box's narrow side as its width and wants one side
+      # even; a box odd both ways gains a unit.
+      if {($x2 - $x1) % 2 && ($y2 - $y1) % 2} { incr x2 }
+      odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE
+    }
+    incr box_count [llength [$swire getWires]]
     $original detach
-    [odb::dbWire_create $net] append $original
     dict set originals [$net getName] $original
     $net setSpecial
     lappend held $net
@@ -56,11 +94,10 @@ if {$mode eq "held"} {
   foreach inst [$block getInsts] {
     foreach term [$inst getITerms] { $term clearPrefAccessPoints }
   }
-  set open_nets 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr open_nets }
-  }
-  puts "eco: [llength $held] nets held with their wires ($guide_count guides kept aside), $open_nets nets to route"
+  set channel [open $folder/eco_route.nets w]
+  puts $channel [join $routed_nets \n]
+  close $channel
+  puts "eco: [llength $held] nets held with their wires as $box_count special boxes ($guide_count guides kept aside), [llength $routed_nets] nets to route"
 } elseif {$mode eq "full"} {
   set destroyed 0
   foreach net [$block getNets] {
@@ -112,6 +149,7 @@ while {[check_antennas] && $passes < 5} {
 # guides. The router leaves none of them a wire of its own.
 set rewired 0
 foreach net $held {
+  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
   $net clearSpecial
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -142,6 +180,13 @@ if {$mode eq "held"} {
   pin_access
 }
 
+if {$mode eq "held"} {
+  # The router's own check does not compare its wires with the held ones.
+  set shorts [eco_wire_shorts $block $folder/eco_route.nets $folder/eco_route]
+  if {$shorts} {
+    error "the nets routed overlap other nets' wires in $shorts pairs of shapes, see $folder/eco_route.shorts"
+  }
+}
 if {[detailed_route_num_drvs] > 0} {
   error "detailed routing ended with [detailed_route_num_drvs] violations, see $drc_report"
 }
