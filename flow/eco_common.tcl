@@ -281,7 +281,7 @@ proc eco_mend_slew {prefix} {
   dict for {net_name pins} $by_net {
     set driver [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction==output"]
     if {[llength $driver] != 1} continue
-    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     set stronger [eco_stronger [[$inst getMaster] getName]]
     if {$stronger ne ""} {
       puts "eco: $net_name: [llength $pins] pins over the slew limit, [$inst getName] [[$inst getMaster] getName] to $stronger"
