@@ -38,7 +38,7 @@ set held {}
 set guides {}
 set originals {}
 
-source [file join [file dirname [info script]] wire_shorts.tcl]
+source [file join $::env(FLOW_DIR) wire_shorts.tcl]
 
 if {$mode eq "held"} {
   set tech [ord::get_db_tech]
@@ -46,10 +46,95 @@ if {$mode eq "held"} {
   set guide_count 0
   set box_count 0
   set routed_nets {}
+  set routed {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     if {[$net getWire] eq "NULL"} {
+      dict set routed [$net getName] 1
       if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend routed_nets [$net getName] }
+    }
+  }
+  # Cells that the ECO added, resized or moved have no wire on any of their
+  # signal pins. A held wire on M1, V1 or M2 over such a cell can leave a
+  # pin without a way in: a trial route of run 21's round 2 database ended
+  # with 194 violations, 124 of them shorts on M2 between a held net and a
+  # new buffer's net (runs/22_special_held.rst). So a held net whose wire
+  # lies over such a cell, or within two M2 tracks of its sides, and has
+  # no pin on it, is routed again too. (On that trial the rule took 120 of
+  # the 121 held nets in the shorts; the last one ended 1 nm short of a
+  # resized driver's side.)
+  set bin 2000
+  set side [expr {2 * [[$tech findLayer M2] getPitch]}]
+  set changed_cells {}
+  set changed_count 0
+  foreach inst [$block getInsts] {
+    set nets {}
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets [$net getName] }
+    }
+    if {![llength $nets]} continue
+    set all_routed 1
+    foreach name $nets { if {![dict exists $routed $name]} { set all_routed 0; break } }
+    if {!$all_routed} continue
+    set box [$inst getBBox]
+    set cell [list [$inst getName] [expr {[$box xMin] - $side}] [$box yMin] [expr {[$box xMax] + $side}] [$box yMax]]
+    for {set bx [expr {([$box xMin] - $side) / $bin}]} {$bx <= ([$box xMax] + $side) / $bin} {incr bx} {
+      for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+        dict lappend changed_cells $bx,$by $cell
+      }
+    }
+    incr changed_count
+  }
+  set low_layers {M1 V1 M2}
+  set via_low {}
+  proc eco_over_changed {net rects} {
+    global changed_cells bin
+    set own {}
+    foreach term [$net getITerms] { dict set own [[$term getInst] getName] 1 }
+    foreach rect $rects {
+      lassign $rect x1 y1 x2 y2
+      for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+        for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+          if {![dict exists $changed_cells $bx,$by]} continue
+          foreach cell [dict get $changed_cells $bx,$by] {
+            lassign $cell name cx1 cy1 cx2 cy2
+            if {$x1 < $cx2 && $cx1 < $x2 && $y1 < $cy2 && $cy1 < $y2 && ![dict exists $own $name]} { return 1 }
+          }
+        }
+      }
+    }
+    return 0
+  }
+  set released 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set original [$net getWire]
+    set shapes [eco_wire_shapes $original]
+    set low {}
+    foreach shape $shapes {
+      if {[lindex $shape 0] eq "V"} {
+        lassign $shape - via x y
+        set name [$via getName]
+        if {![dict exists $via_low $name]} {
+          set boxes {}
+          foreach box [$via getBoxes] {
+            if {[[$box getTechLayer] getName] in $low_layers} { lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+          }
+          dict set via_low $name $boxes
+        }
+        foreach box [dict get $via_low $name] {
+          lassign $box x1 y1 x2 y2
+          lappend low [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+        }
+      } elseif {[[lindex $shape 1] getName] in $low_layers} {
+        lappend low [lrange $shape 2 end]
+      }
+    }
+    if {[eco_over_changed $net $low]} {
+      odb::dbWire_destroy $original
+      lappend routed_nets [$net getName]
+      incr released
       continue
     }
     set kept {}
@@ -61,10 +146,9 @@ if {$mode eq "held"} {
     incr guide_count [llength $kept]
     dict set guides [$net getName] $kept
     $net clearGuides
-    set original [$net getWire]
     set swire [odb::dbSWire_create $net ROUTED]
     set rects {}
-    foreach shape [eco_wire_shapes $original] {
+    foreach shape $shapes {
       if {[lindex $shape 0] eq "V"} {
         lassign $shape - via x y
         odb::dbSBox_create $swire $via $x $y STRIPE
@@ -97,6 +181,7 @@ if {$mode eq "held"} {
   set channel [open $folder/eco_route.nets w]
   puts $channel [join $routed_nets \n]
   close $channel
+  puts "eco: $changed_count cells added, resized or moved; $released nets with wires over them released"
   puts "eco: [llength $held] nets held with their wires as $box_count special boxes ($guide_count guides kept aside), [llength $routed_nets] nets to route"
 } elseif {$mode eq "full"} {
   set destroyed 0
