@@ -178,9 +178,6 @@ if {$mode eq "held"} {
   foreach inst [$block getInsts] {
     foreach term [$inst getITerms] { $term clearPrefAccessPoints }
   }
-  set channel [open $folder/eco_route.nets w]
-  puts $channel [join $routed_nets \n]
-  close $channel
   puts "eco: $changed_count cells added, resized or moved; $released nets with wires over them released"
   puts "eco: [llength $held] nets held with their wires as $box_count special boxes ($guide_count guides kept aside), [llength $routed_nets] nets to route"
 } elseif {$mode eq "full"} {
@@ -223,7 +220,63 @@ while {[gigabytes /proc/meminfo MemAvailable] + [gigabytes /proc/self/status VmR
 
 set drc_report [file dirname $::env(OUTPUT_DB)]/eco_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter 30 -verbose 1]
-detailed_route {*}$route_args
+
+# Held nets in the router's violations
+# The router cannot move a held wire, so a violation between a held net and
+# a routed one can stay through every pass: after the release above, round
+# 2 of run 22 stood at 64 violations from the router's 12th pass on. Each
+# held net that a violation names becomes an ordinary net without wires,
+# with its guides back, and the router runs again, at most three times.
+proc eco_release_violators {report} {
+  global block held_names originals guides routed_nets
+  set released 0
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach source [split [string trim $sources]] {
+      if {![string match net:* $source]} continue
+      set name [string range $source 4 end]
+      if {![dict exists $held_names $name]} {
+        set name [string map {\\ {}} $name]
+        if {![dict exists $held_names $name]} continue
+      }
+      set net [dict get $held_names $name]
+      dict unset held_names $name
+      foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+      $net clearSpecial
+      set original [dict get $originals $name]
+      $original attach $net
+      odb::dbWire_destroy $original
+      foreach guide [lreverse [dict get $guides $name]] {
+        lassign $guide layer via_layer x1 y1 x2 y2 congested jumper to_term
+        set new [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+        $new setIsJumper $jumper
+        $new setIsConnectedToTerm $to_term
+      }
+      lappend routed_nets $name
+      incr released
+    }
+  }
+  return $released
+}
+
+if {$mode eq "held"} {
+  set held_names {}
+  foreach net $held { dict set held_names [$net getName] $net }
+  detailed_route -output_drc $drc_report -droute_end_iter 15 -verbose 1
+  set route_passes 1
+  while {[detailed_route_num_drvs] > 0 && $route_passes < 4} {
+    set released [eco_release_violators $drc_report]
+    puts "eco: route pass $route_passes left [detailed_route_num_drvs] violations; $released held nets in them released"
+    if {!$released} break
+    detailed_route {*}$route_args
+    incr route_passes
+  }
+  set held [dict values $held_names]
+} else {
+  detailed_route {*}$route_args
+}
 set passes 1
 while {[check_antennas] && $passes < 5} {
   repair_antennas
@@ -267,6 +320,9 @@ if {$mode eq "held"} {
 
 if {$mode eq "held"} {
   # The router's own check does not compare its wires with the held ones.
+  set channel [open $folder/eco_route.nets w]
+  puts $channel [join $routed_nets \n]
+  close $channel
   set shorts [eco_wire_shorts $block $folder/eco_route.nets $folder/eco_route]
   if {$shorts} {
     error "the nets routed overlap other nets' wires in $shorts pairs of shapes, see $folder/eco_route.shorts"
