@@ -40,6 +40,13 @@ set originals {}
 
 source [file join $::env(FLOW_DIR) wire_shorts.tcl]
 
+proc eco_names {file} {
+  set channel [open $file]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  return $names
+}
+
 if {$mode eq "held"} {
   set tech [ord::get_db_tech]
   set patches [eco_patches $folder/eco_route_in]
@@ -47,11 +54,25 @@ if {$mode eq "held"} {
   set box_count 0
   set routed_nets {}
   set routed {}
+  # A later held session (flow/eco_route.sh) routes the nets in the
+  # violations that the one before left, held or routed, once more, and
+  # its short check covers every net that any of them routed.
+  set released_late 0
+  if {[info exists ::env(ECO_RELEASE_NETS)]} {
+    foreach name [eco_names $::env(ECO_RELEASE_NETS)] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "net $name of $::env(ECO_RELEASE_NETS) is not in the block" }
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      incr released_late
+    }
+    set routed_nets [eco_names $folder/eco_route.nets]
+    puts "eco: $released_late nets in the last session's violations released"
+  }
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     if {[$net getWire] eq "NULL"} {
       dict set routed [$net getName] 1
-      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend routed_nets [$net getName] }
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getName] ni $routed_nets} { lappend routed_nets [$net getName] }
     }
   }
   # Cells that the ECO added, resized or moved have no wire on any of their
@@ -221,59 +242,8 @@ while {[gigabytes /proc/meminfo MemAvailable] + [gigabytes /proc/self/status VmR
 set drc_report [file dirname $::env(OUTPUT_DB)]/eco_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter 30 -verbose 1]
 
-# Held nets in the router's violations
-# The router cannot move a held wire, so a violation between a held net and
-# a routed one can stay through every pass: after the release above, round
-# 2 of run 22 stood at 64 violations from the router's 12th pass on. Each
-# held net that a violation names becomes an ordinary net without wires,
-# with its guides back, and the router runs again, at most three times.
-proc eco_release_violators {report} {
-  global block held_names originals guides routed_nets
-  set released 0
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-    foreach source [split [string trim $sources]] {
-      if {![string match net:* $source]} continue
-      set name [string range $source 4 end]
-      if {![dict exists $held_names $name]} {
-        set name [string map {\\ {}} $name]
-        if {![dict exists $held_names $name]} continue
-      }
-      set net [dict get $held_names $name]
-      dict unset held_names $name
-      foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
-      $net clearSpecial
-      set original [dict get $originals $name]
-      $original attach $net
-      odb::dbWire_destroy $original
-      foreach guide [lreverse [dict get $guides $name]] {
-        lassign $guide layer via_layer x1 y1 x2 y2 congested jumper to_term
-        set new [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-        $new setIsJumper $jumper
-        $new setIsConnectedToTerm $to_term
-      }
-      lappend routed_nets $name
-      incr released
-    }
-  }
-  return $released
-}
-
 if {$mode eq "held"} {
-  set held_names {}
-  foreach net $held { dict set held_names [$net getName] $net }
   detailed_route -output_drc $drc_report -droute_end_iter 15 -verbose 1
-  set route_passes 1
-  while {[detailed_route_num_drvs] > 0 && $route_passes < 4} {
-    set released [eco_release_violators $drc_report]
-    puts "eco: route pass $route_passes left [detailed_route_num_drvs] violations; $released held nets in them released"
-    if {!$released} break
-    detailed_route {*}$route_args
-    incr route_passes
-  }
-  set held [dict values $held_names]
 } else {
   detailed_route {*}$route_args
 }
@@ -313,16 +283,36 @@ foreach net $held {
 }
 if {$mode eq "held"} {
   puts "eco: $restored guides put back"
-  # The router wrote access points only for the pins of the nets it
-  # routed; the next round's estimates place every pin at its own.
-  pin_access
-}
-
-if {$mode eq "held"} {
-  # The router's own check does not compare its wires with the held ones.
   set channel [open $folder/eco_route.nets w]
   puts $channel [join $routed_nets \n]
   close $channel
+  # The router cannot move a held wire, so a violation between a held net
+  # and a routed one stays through every pass: on run 22's round 2 the
+  # router stood at 64 violations from its 12th pass on, and a second
+  # detailed_route in the same session stopped with DRT-0053. So the block
+  # is written as it is, with the nets named in the violations, and exit
+  # status 3 asks flow/eco_route.sh for another held session.
+  if {[detailed_route_num_drvs] > 0} {
+    set named {}
+    set channel [open $drc_report]
+    foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $channel]] {
+      foreach source [split [string trim $sources]] {
+        if {[string match net:* $source] && [string range $source 4 end] ni $named} { lappend named [string range $source 4 end] }
+      }
+    }
+    close $channel
+    if {![llength $named]} { error "[detailed_route_num_drvs] violations name no net, see $drc_report" }
+    set channel [open $folder/eco_route.violators w]
+    puts $channel [join $named \n]
+    close $channel
+    write_db $::env(PARTIAL_DB)
+    puts "eco: [detailed_route_num_drvs] violations left, [llength $named] nets in them; the block so far is $::env(PARTIAL_DB)"
+    exit 3
+  }
+  # The router wrote access points only for the pins of the nets it
+  # routed; the next round's estimates place every pin at its own.
+  pin_access
+  # The router's own check does not compare its wires with the held ones.
   set shorts [eco_wire_shorts $block $folder/eco_route.nets $folder/eco_route]
   if {$shorts} {
     error "the nets routed overlap other nets' wires in $shorts pairs of shapes, see $folder/eco_route.shorts"
