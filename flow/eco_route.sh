@@ -38,7 +38,7 @@ route() {
 # nets in them, and exits with 3; the next held session routes those nets
 # again. Three held sessions at most.
 if [[ ${ECO_HELD_ROUTE:-0} == 1 ]]; then
-  rm -f "$folder/eco_route.nets" "$folder/eco_route.violators"
+  rm -f "$folder/eco_route.nets" "$folder/eco_route.violators" "$folder/eco_route.windows"
   db=$input
   release=()
   for session in 1 2 3; do
@@ -51,7 +51,7 @@ if [[ ${ECO_HELD_ROUTE:-0} == 1 ]]; then
       break
     fi
     db=$folder/eco_route_held_$session.odb
-    release=(ECO_RELEASE_NETS="$folder/eco_route.violators")
+    release=(ECO_RELEASE_NETS="$folder/eco_route.violators" ECO_RELEASE_WINDOWS="$folder/eco_route.windows")
   done
   echo "eco_route: the held sessions did not end clean, see $folder/logs/eco_route_held_*.log" >&2
 fi

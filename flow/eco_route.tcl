@@ -65,8 +65,41 @@ if {$mode eq "held"} {
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
       incr released_late
     }
+    # Releasing only the nets named left run 22's round 2 with more
+    # violations than before (25 in one cluster of 15 by 6 um, then 90):
+    # the router had no room around them. So every signal wire with a
+    # segment or via within 3 um of a violation is released too.
+    set windows {}
+    set margin [expr {3 * [$block getDbUnitsPerMicron]}]
+    foreach line [eco_names $::env(ECO_RELEASE_WINDOWS)] {
+      lassign $line x1 y1 x2 y2
+      lappend windows [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+    }
+    set in_windows 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      set inside 0
+      foreach shape [eco_wire_shapes [$net getWire]] {
+        if {[lindex $shape 0] eq "V"} {
+          lassign $shape - - x1 y1
+          set x2 $x1
+          set y2 $y1
+        } else {
+          lassign $shape - - x1 y1 x2 y2
+        }
+        foreach window $windows {
+          lassign $window wx1 wy1 wx2 wy2
+          if {$x1 <= $wx2 && $wx1 <= $x2 && $y1 <= $wy2 && $wy1 <= $y2} { set inside 1; break }
+        }
+        if {$inside} break
+      }
+      if {$inside} {
+        odb::dbWire_destroy [$net getWire]
+        incr in_windows
+      }
+    }
     set routed_nets [eco_names $folder/eco_route.nets]
-    puts "eco: $released_late nets in the last session's violations released"
+    puts "eco: $released_late nets in the last session's [llength $windows] violations released, and $in_windows more with wires near them"
   }
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -200,7 +233,7 @@ if {$mode eq "held"} {
     foreach term [$inst getITerms] { $term clearPrefAccessPoints }
   }
   puts "eco: $changed_count cells added, resized or moved; $released nets with wires over them released"
-  puts "eco: [llength $held] nets held with their wires as $box_count special boxes ($guide_count guides kept aside), [llength $routed_nets] nets to route"
+  puts "eco: [llength $held] nets held with their wires as $box_count special boxes ($guide_count guides kept aside); [llength $routed_nets] nets routed in this and earlier sessions"
 } elseif {$mode eq "full"} {
   set destroyed 0
   foreach net [$block getNets] {
@@ -304,6 +337,17 @@ if {$mode eq "held"} {
     if {![llength $named]} { error "[detailed_route_num_drvs] violations name no net, see $drc_report" }
     set channel [open $folder/eco_route.violators w]
     puts $channel [join $named \n]
+    close $channel
+    set dbu [$block getDbUnitsPerMicron]
+    set channel [open $drc_report]
+    set boxes {}
+    foreach {- x1 y1 x2 y2} [regexp -all -inline -line {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $channel]] {
+      lappend boxes [join [lmap v [list $x1 $y1 $x2 $y2] {expr {round($v * $dbu)}}]]
+    }
+    close $channel
+    if {[llength $boxes] != [detailed_route_num_drvs]} { error "[llength $boxes] boxes read for [detailed_route_num_drvs] violations in $drc_report" }
+    set channel [open $folder/eco_route.windows w]
+    puts $channel [join $boxes \n]
     close $channel
     write_db $::env(PARTIAL_DB)
     puts "eco: [detailed_route_num_drvs] violations left, [llength $named] nets in them; the block so far is $::env(PARTIAL_DB)"
