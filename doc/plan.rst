@@ -659,8 +659,8 @@ Session         Repairs                                    Loaded
 ``eco_4``       hold, what sign-off would fail             FF, ``shift``
 ``eco_route``   detailed routing of every signal net from  none
                 its guides (or, with ``ECO_HELD_ROUTE``,
-                of the nets without wires); antennas,
-                fill
+                of the nets without wires, then a check
+                for shorts); antennas, fill
 ==============  =========================================  ===================
 
 The hold sessions exist because sign-off times each mode at each corner
@@ -713,7 +713,8 @@ first pass on four threads, and the flow's route of run 09 peaked at
 and the free memory add up to 44 GB, and fails after two hours. With the
 wires held (below), run 21's second round routed 2,773 nets in 16 min 39 s
 at 29.7 GB, where run 20's full route took 1 h 33 min at 47.6 GB, but
-that route left shorts.
+that route left shorts. With the held wires as special boxes, run 22's
+first held session routed 5,911 nets in 57 min at 45.7 GB.
 
 On run 19 the router stopped ten minutes into its first pass with
 DRT-1231, a pin without an access point, at the scan enable of a flop
@@ -726,18 +727,18 @@ points lies in the window. Run 20 therefore routed every signal net again
 from its guides, which replaced the wires the ECO had been timed on and
 cost 34 ps of setup.
 
-A routing session that holds the wires instead was tried on run 21
-(``ECO_HELD_ROUTE=1``, then ``ECO_ROUTE_MODE=held`` in
-``flow/eco_route.sh``), and it is not the default: the router reported no
-violation, but sign-off found 1,136 shorts, and 141 spacing markers in the
-100 of 500 windows its deck ran on, between
-the nets it routed and the held wires, which the router does not take as
-obstacles in the form given to it. Every net that kept its wires is
-marked special for the session, so that the router reads its wires as
-fixed shapes and routes only the nets without. Four details were needed
-before the router would run it through, the first three found by trials on run 20's database with the nets
-of the cells in a 16 or 4 um square released, the last by run 21's third
-round (``runs/21_held_route.rst``):
+A routing session that holds the wires instead (``ECO_HELD_ROUTE=1``,
+then ``ECO_ROUTE_MODE=held`` in ``flow/eco_route.sh``) is not the default
+yet. Every net that kept its wires is marked special for the session, so
+that the router routes only the nets without. The router reads a special
+net's special wiring alone (``io::Parser::updateNetRouting``), so each
+held net gets its wire's segments, vias and patches as special boxes of
+shape type STRIPE, which the router keeps as drawn; the patches come from
+the block's DEF (``flow/wire_shapes.py patches``), since the wire path
+iterator leaves them out. On run 21 the held nets kept their ordinary
+wire, the router had no shape of them, and sign-off found 1,136 shorts
+(``runs/21_held_route.rst``). Four more details were found by trials on
+run 20's database and by run 21's third round:
 
 - the held nets' guides are kept aside and put back afterwards, in their
   own order, since the router rejects a special net's guides (DRT-0218)
@@ -745,9 +746,9 @@ round (``runs/21_held_route.rst``):
 - every pin's preferred access point is cleared first, or the router
   crashes when it writes the access points back (in
   ``dbITerm::setAccessPoint``);
-- each held net's wire is detached and a copy is given to the router,
-  since the router rewrites or drops the wires of special nets; the
-  original is attached again afterwards;
+- each held net's wire is detached for the session and attached again
+  afterwards, since the router rewrites or drops the wires of special
+  nets;
 - pin access runs at the end, since the router writes access points only
   for the pins of the nets it routed, and the global routes' estimate
   places a pin at its access point: without them the next round's clock
@@ -757,11 +758,25 @@ round (``runs/21_held_route.rst``):
   points, and fails when its edit leaves the port registers further from
   their mean than it found them.
 
-The held wires reach the router as a special net's ordinary wires, and
-the shorts suggest that the router does not check its own wires against
-those (an inference from sign-off's result, not read in its source);
-``signoff help closing`` gives them as special wires (boxes) instead,
-which has not been tried. The default session routes every signal net again from its
+A held wire cannot move, so the router cannot clear a violation between
+it and a net that it routes (``runs/22_special_held.rst``). The session
+therefore also routes again every held net whose M1, V1 or M2 wire lies
+over a cell that the ECO added, resized or moved, or within two M2
+tracks of its sides, and has no pin on it: on run 21's round 2 database,
+held M2 wires over new and resized cells had caused 124 of the router's
+194 remaining violations. A session that still ends with violations
+writes the block and its violations and exits with status 3; the next
+held session, at most three in all, routes the nets named in them again,
+with every signal wire within 3 um of them, since a second
+``detailed_route`` in one session stopped with DRT-0053. After the last
+session, ``flow/wire_shorts.tcl`` compares every shape of the nets that
+the held sessions routed with every other net's shapes on the same layer
+and fails the session on any overlap; on run 21's round 2 database it
+finds 36,279 overlapping pairs of shapes, on run 20's none, and on the
+trial it found the same 124 pairs of nets as the router's short markers.
+Pins and spacing are left to sign-off.
+
+The default session routes every signal net again from its
 guides (``ECO_ROUTE_MODE=full``), as run 20 did, and the same follows a
 failed held session. Clock nets then keep their wires. Since such a route
 moves the wires that a next round was timed on, ``make eco`` runs one

@@ -30,6 +30,12 @@ disturbing the others. ``model/test_model.py`` holds the worked examples of
 the interface page (the u = 2^40 wrap, the 16 x 16 x 2 level layout) and
 hand-computed blends.
 
+``flow/tests/test_wire_shapes.py`` (``make test`` and CI) runs the ECO
+route's short check (``flow/wire_shapes.py``) on small inputs: patches
+read from DEF lines, one line it cannot read, no short, a short on a
+segment, on a via's box and on a patch, and a routed net without shapes.
+Each bad input must give its failing exit status.
+
 Tests
 -----
 

@@ -66,7 +66,7 @@ if {$mode eq "held"} {
       incr released_late
     }
     # Releasing only the nets named left run 22's round 2 with more
-    # violations than before (25 in one cluster of 15 by 6 um, then 90):
+    # violations than before (25 in one area of 21 by 6 um, then 90):
     # the router had no room around them. So every signal wire with a
     # segment or via within 3 um of a violation is released too.
     set windows {}

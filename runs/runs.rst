@@ -28,6 +28,7 @@ Run  Commit        Stage reached    WNS (ps)    TNS (ns)    Hold    Overflow  DR
 19   9bb0416       GDS, sign-off    -6.7        -0.019      -17.5   0         0    27,915 (62%)    19_fill_strip
 20   5dce028*      ECO, sign-off    -40.7       -0.304      -0.7    0         0    27,978 (62%)    20_clock_eco
 21   c5067cf*      ECO, sign-off    +10.8       0           +8.2    0         0    28,083 (62%)    21_held_route
+22   105efae*      ECO route        --          --          --      --        25   --              22_special_held
 ===  ============  ===============  ==========  ==========  ======  ========  ===  ==============  =====================
 
 Run 02 is the synthesis with ``LANES = 1`` that decided the lane count.
@@ -79,3 +80,8 @@ and hold are sign-off's on the extraction of its own wires, its DRC count
 the router's, and its area ``make check``'s. Sign-off found 1,136 shorts
 (LVS) and 141 spacing markers (DRC) that the router did not report, so
 its slack is not closure.
+Run 22 is run 20's final database through ECO round 2 again, routed with
+the held wires as special boxes (commits 9868e35 to 105efae, as
+``22_special_held`` lists); its DRC count is the router's 25 violations
+after its first held session, which later sessions did not lower, so it
+has no routed database, extraction or sign-off.

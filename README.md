@@ -30,7 +30,15 @@ items, and the flow's ECO is back to routing every signal net again (run
 (-40.7 ps over 16 endpoints), hold (-0.7 ps) and slew (44 pins). Run 21
 also shows that a route that keeps the repaired wires closes timing here:
 its second round, timed on run 20's extraction, left no setup or hold miss
-on its own. The open items are listed in `signoff/pending`.
+on its own. Run 22 (`runs/22_special_held.rst`) gives the router the held
+wires as special boxes, so that it reports every conflict with them
+(on run 21's round 2 database its short markers and the session's own
+short check named the same 124 pairs of nets), and routes again the held
+wires over cells that the ECO changed. Round 2 of run 20 then ended its
+first held session with 25 violations in one area of 21 by 6 um, which
+two ways of releasing more wires in a second session did not lower, so
+run 22 has no routed database and no sign-off. The open items are listed
+in `signoff/pending`.
 
 The RTL has changed since run 09 (commit 4d07fe0, `runs/10_slot_lines.rst`):
 the coalescer's slot lines select candidate lines summed a cycle earlier,
@@ -116,8 +124,10 @@ Closed:
   a clock ECO that brings late port registers towards the mean arrival
   (run 20), then slew, setup and hold repair on sign-off's extraction and
   on the estimate of what the session before rerouted, and a routing
-  session (run 21; its held-wire route, which left shorts, only with
-  `ECO_HELD_ROUTE=1`).
+  session (run 21). With `ECO_HELD_ROUTE=1` it holds the untouched wires
+  as special boxes, in up to three sessions, and checks the nets it
+  routed for shorts against every other wire (`flow/wire_shorts.tcl`,
+  run 22); that route has not yet ended clean on a full round.
 - Hand-off views: `make views` builds them, `make check-views` runs three
   checks of our own, and the LEF and both Liberty files from run 21 are
   committed under `views/`. `make power`, `make clock-latency`,
@@ -129,9 +139,12 @@ Closed:
 Open (each sign-off item with its figure in `signoff/pending`):
 
 - LVS and DRC: run 21's held routes left 1,136 shorts and spacing
-  errors between new and held wires (`runs/21_held_route.rst`). The held
-  route is therefore not the default; giving the router the held wires as
-  special wires (boxes) is the next thing to try.
+  errors between new and held wires (`runs/21_held_route.rst`). With the
+  held wires as special boxes (run 22) the router sees them, but its held
+  sessions on round 2 have not ended without violations (25 at best, in
+  one area), so the held route is not the default. Next: new guides by an
+  incremental global route for the nets that a later session releases,
+  and a first session run to 30 passes.
 - Setup, hold and slew: run 21 meets them on its own extraction, but on a
   layout with shorts. With the full route that the flow now uses again,
   run 20 read -40.7 ps of setup over 16 endpoints, -0.7 ps of hold and 44
@@ -196,10 +209,10 @@ database and the floorplan and scan check.
 | `make clock-latency`, `port-budgets`, `pin-map`, `known-risks` | the integration figures of the final database |
 | `make power` | idle and full-load power at TT and SS, per copy and for 96 copies |
 | `make mode-timing` | both modes at SS and FF on a placed or routed database (`MODE_DB=`) |
-| `make eco` | the scripted ECO on the routed block, in rounds in `build/vtu/eco`, `eco2` and `eco3`, each on sign-off's extraction of the one before: clock leaves of late port registers, then slew, setup and hold twice (the second time on the first one's estimate), hold per mode at FF, and one routing session of every signal net (`ECO_ROUNDS=` 1 to 3, one by default; `ECO_HELD_ROUTE=1` holds the untouched wires, which left shorts on run 21) |
+| `make eco` | the scripted ECO on the routed block, in rounds in `build/vtu/eco`, `eco2` and `eco3`, each on sign-off's extraction of the one before: clock leaves of late port registers, then slew, setup and hold twice (the second time on the first one's estimate), hold per mode at FF, and one routing session of every signal net (`ECO_ROUNDS=` 1 to 3, one by default; `ECO_HELD_ROUTE=1` holds the untouched wires as special boxes and checks for shorts, not yet clean on a full round, run 22) |
 | `make image` | the layout picture of the final database |
 | `make model` | the Murphi models and their counterexamples |
-| `make test` | bench, mutants, reference model and vectors |
+| `make test` | bench, mutants, reference model and vectors, the short check's tests |
 
 `build/` is best made a link to a folder outside the checkout. A stage is
 redone only when the content of its inputs changes. Synthesis takes about
