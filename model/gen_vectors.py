@@ -120,7 +120,9 @@ def fits_one_pass(lines):
 
 
 def throughput_problems(descriptor, quad):
-    """Reasons why a quad would miss the two-cycle rate; empty when it meets all four conditions."""
+    """Reasons why a quad would miss the two-cycle rate; empty when it meets all four conditions.
+
+    Taps of weight 0 are not counted."""
     problems = []
     lines, ambiguous = quad_lines(descriptor, quad)
     if ambiguous:
@@ -136,7 +138,9 @@ def throughput_problems(descriptor, quad):
         if not quad.mask >> p & 1:
             continue
         footprint = pixel_footprint(descriptor, pixel)
-        pixel_words = {(address >> 6, (address >> 4) & 3) for _, _, _, address in footprint.taps()}
+        pixel_words = {(address >> 6, (address >> 4) & 3) for a, b, c, address in footprint.taps()
+                       if not ((a and footprint.x.weight == 0) or (b and footprint.y.weight == 0)
+                               or (c and footprint.z.weight == 0))}
         if len(pixel_words) > 2:
             problems.append(f"pixel {p} taps in {len(pixel_words)} words")
         words |= pixel_words
@@ -923,7 +927,41 @@ def build_directed(script):
                 script.quad([reader] * 4, desc)
                 script.quad(pixels, desc, mask)
     script.drain()
+    weightless_rate(script)
     script.end()
+
+
+def weightless_rate(script):
+    """Streams of one quad whose clamped taps of weight 0 lie in other words; each must keep the two-cycle rate."""
+    rng = script.rng
+    desc = 0
+    texture = make_descriptor(0x4000, 0x00070334)
+    script.invalidate()
+    script.wait()
+    script.program(desc, texture)
+    script.wait()
+
+    # Every brick resident
+    bricks = [(bx, by, bz) for bz in range(4) for by in range(4) for bx in range(4)]
+    for first in range(0, len(bricks), 4):
+        pixels = [tap_pixel(texture, 0, (4 * bx + 1, 2 * by, 2 * bz), random_weights(rng))
+                  for bx, by, bz in bricks[first:first + 4]]
+        script.quad(pixels, desc)
+    script.drain()
+
+    # Past the upper x edge (pixels 0 and 1), and below the lower z edge (pixel 0)
+    past_x = Quad([Pixel(0x3F860000, 0x3DE40000, 0x3DDA0000), Pixel(0x3F860000, 0x3EB90000, 0x3DDA0000),
+                   Pixel(0x3D8B0000, 0x3F18C000, 0x3DA80000), Pixel(0x3F116000, 0x3F18C000, 0x3DA80000)], desc)
+    below_z = Quad([Pixel(0x3DC00000, 0x3F6C6000, 0x3C100000), Pixel(0x3DC00000, 0x3F6C6000, 0x3C100000),
+                    Pixel(0x3F500000, 0x3E128000, 0x3F1F6000), Pixel(0x3F496000, 0x3D800000, 0x3EE10000)],
+                   desc, 0xD)
+    for quad in (past_x, below_z):
+        assert not throughput_problems(texture, quad)
+        script.mark(1)
+        for _ in range(300):
+            script.quad(quad.pixels, desc, quad.mask, latency_check=True)
+        script.mark(2)
+        script.drain()
 
 
 def build_special(script):

@@ -119,6 +119,7 @@ module vtu_queue (
   vtu_tapdec u_tapdec (
     .pass_code (load_row[175:168]),
     .tap_map   (load_row[239:176]),
+    .frac      (load_row[95:0]),
     .tap_slot  (),
     .tap_bank  (),
     .tap_texel (),

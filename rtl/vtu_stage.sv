@@ -72,6 +72,7 @@ module vtu_stage #(
   vtu_tapdec u_tapdec (
     .pass_code (pass_taps[7:0]),
     .tap_map   (pass_taps[71:8]),
+    .frac      (pass_frac),
     .tap_slot  (tap_slot),
     .tap_bank  (tap_bank),
     .tap_texel (tap_texel),

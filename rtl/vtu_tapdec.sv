@@ -2,6 +2,7 @@
 module vtu_tapdec (
   input  logic [7:0]  pass_code,
   input  logic [63:0] tap_map,
+  input  logic [95:0] frac,
   output logic [95:0] tap_slot,
   output logic [63:0] tap_bank,
   output logic [63:0] tap_texel,
@@ -10,7 +11,9 @@ module vtu_tapdec (
 );
 
   // Taps are numbered i = 8p + 4e + a + 2b, where e is the z parity of the
-  // plane (the staging entry), not the z tap number c.
+  // plane (the staging entry), not the z tap number c. A second tap of
+  // weight 0 needs no word: the lane multiplies whatever the staging entry
+  // holds by 0.
   logic [31:0] tap_need [32];
 
   for (genvar p = 0; p < 4; p++) begin : g_pixel
@@ -26,6 +29,8 @@ module vtu_tapdec (
     logic [1:0] x_second;
     logic       y_first;
     logic       z_first;
+    logic       flat_x;
+    logic       flat_z;
 
     assign code = pass_code[2*p +: 2];
     assign xlow = tap_map[16*p +: 2];
@@ -33,6 +38,8 @@ module vtu_tapdec (
     assign code_y = tap_map[16*p + 4 +: 2];
     assign code_z = tap_map[16*p + 6 +: 2];
     assign line_mask = tap_map[16*p + 8 +: 8];
+    assign flat_x = frac[24*p +: 8] == 8'd0;
+    assign flat_z = frac[24*p + 16 +: 8] == 8'd0;
 
     // Bricks per axis
     assign two_x = (code_x == 2'd1) || (code_x == 2'd2);
@@ -75,10 +82,12 @@ module vtu_tapdec (
 
       logic c;
       logic written;
+      logic weighted_z;
       logic iz;
 
       assign c = E ^ z_first;
       assign written = (code == 2'd1) || (code == 2'd2 && !c) || (code == 2'd3 && c);
+      assign weighted_z = !(c && flat_z);
       assign iz = two_z && (c ^ (code_z == 2'd2));
 
       for (genvar t = 0; t < 4; t++) begin : g_tap
@@ -111,7 +120,7 @@ module vtu_tapdec (
         assign tap_bank[2*I +: 2] = bank;
         assign tap_texel[2*I +: 2] = {y, x[0]};
         assign tap_write[I] = written;
-        assign tap_need[I] = written ? ({24'd0, hit} << (8 * bank)) : 32'd0;
+        assign tap_need[I] = written && weighted_z && !(A && flat_x) ? ({24'd0, hit} << (8 * bank)) : 32'd0;
       end
     end
   end

@@ -7,6 +7,7 @@ module vtu_tb;
   localparam int OWED_DEPTH = 1024;
   localparam int FILL_DEPTH = 1024;
   localparam int HIT_LATENCY_LIMIT = 28;
+  localparam real QUAD_INTERVAL_LIMIT = 2.0;
   localparam int WALK_CYCLES = 64;
   localparam int STALL_LIMIT = 20000;
   localparam real CFG_HALF_PERIOD = 2.0;
@@ -599,9 +600,12 @@ module vtu_tb;
   real steady_end_ns = 0.0;
 
   task automatic mark(input logic [7:0] number);
+    real interval;
+
     case (number)
       8'd1: begin
         window_open = 1'b1;
+        counted_responses = 0;
         steady_start_ns = $realtime;
         $display("FIGURE steady_start_ns %0.3f", steady_start_ns);
       end
@@ -611,11 +615,12 @@ module vtu_tb;
           core_slot();
         steady_end_ns = $realtime;
         $display("FIGURE steady_end_ns %0.3f", steady_end_ns);
-        if (counted_responses >= 2)
-          $display("FIGURE quad_interval %0.2f",
-                   real'(last_counted_cycle - first_counted_cycle) / real'(counted_responses - 1));
-        else
+        if (counted_responses < 2)
           fail("fewer than two responses in the steady window");
+        interval = real'(last_counted_cycle - first_counted_cycle) / real'(counted_responses - 1);
+        $display("FIGURE quad_interval %0.2f", interval);
+        if (interval > QUAD_INTERVAL_LIMIT)
+          fail($sformatf("%0.2f cycles a quad in the steady window, over %0.1f", interval, QUAD_INTERVAL_LIMIT));
       end
       8'd3: $display("FIGURE idle_start_ns %0.3f", $realtime);
       8'd4: $display("FIGURE idle_end_ns %0.3f", $realtime);
