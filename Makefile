@@ -232,7 +232,7 @@ $(eval $(call eco_round,$(BUILD)/eco3,$(BUILD)/eco2/6_final.odb,$(BUILD)/eco2/6_
 # Targets
 PLACED ?= $(BUILD)/8_detail_place.odb
 
-.PHONY: synth floorplan place cts grt route gds eco early check mode-timing ci-flow signoff scan-sim four-state idle-power power image test model help \
+.PHONY: synth floorplan place cts grt route gds eco early check mode-timing ci-flow signoff scan-sim four-state idle-power power image test unit model help \
 	views check-views check-views-lef check-views-liberty check-views-timing clock-latency pin-map port-budgets known-risks
 synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/5_grid.odb
@@ -421,16 +421,27 @@ image: $(FINAL_DB)
 	$(OPENROAD) -no_init -exit scripts/layout_image.tcl
 
 # Bench, mutants and reference model
-test:
+test: unit
 	signoff run signoff/vtu.toml --only lock,design,bench,mutants
 	python3 -m pytest -q model flow/tests
 	python3 model/gen_vectors.py --check
+
+# Register port under a core reset at the edge that ends an access, in a
+# bench of its own since it forces flops inside the port
+UNIT = $(BUILD)/unit
+unit:
+	@mkdir -p $(UNIT)
+	iverilog -g2012 -o $(UNIT)/cfg_reset_race.vvp -s cfg_reset_race_tb tb/cfg_reset_race_tb.sv \
+	  rtl/vtu_sync.sv rtl/vtu_cfg_port.sv rtl/vtu_regs.sv
+	vvp -n $(UNIT)/cfg_reset_race.vvp > $(UNIT)/cfg_reset_race.log
+	@cat $(UNIT)/cfg_reset_race.log
+	@grep -q '^PASS cfg_reset_race_tb' $(UNIT)/cfg_reset_race.log
 
 # Protocol models (Rumur), outside CI
 model:
 	MODEL_OUT=$(abspath $(BUILD))/model model/run_models.sh
 
 help:
-	@echo "make test | model | synth | floorplan | place | cts | grt | route | gds | eco | signoff | early | check | mode-timing | scan-sim | four-state | idle-power | power | image | ci-flow"
+	@echo "make test | unit | model | synth | floorplan | place | cts | grt | route | gds | eco | signoff | early | check | mode-timing | scan-sim | four-state | idle-power | power | image | ci-flow"
 	@echo "make views | check-views | check-views-lef | check-views-liberty | check-views-timing"
 	@echo "  BUILD=$(BUILD); PLACED=$(PLACED) for early and check; FINAL=$(FINAL) SPEF_DIR=$(SPEF_DIR) VIEWS=$(VIEWS) for views"

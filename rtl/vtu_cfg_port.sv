@@ -2,7 +2,7 @@
 // A request is registered here with its address and data, and the registered
 // request crosses into clk_core. cfg_ack rises once the core's acknowledge and
 // ready flag have both come back through their synchronizers, and the internal
-// request drops at the same edge. A new access waits until the acknowledge has
+// request drops at the next edge. A new access waits until the acknowledge has
 // fallen again.
 
 module vtu_cfg_port (
@@ -65,18 +65,25 @@ module vtu_cfg_port (
   assign start  = !request && !cfg_ack && cfg_req && !ack_seen;
   assign finish = request && cfg_req && ack_seen && ready_seen;
 
+  // The core reset clears ready_seen at any time in the clk_cfg cycle, so
+  // finish reaches cfg_ack alone. The request falls and the read data loads
+  // from terms without it, so the two cannot disagree with cfg_ack.
   always_ff @(posedge clk_cfg) begin
-    if (!cfg_rst_n) begin
-      request <= 1'b0;
+    if (!cfg_rst_n)
       cfg_ack <= 1'b0;
-    end else if (start) begin
-      request <= 1'b1;
-    end else if (finish) begin
-      request <= 1'b0;
+    else if (finish)
       cfg_ack <= 1'b1;
-    end else if (cfg_ack && !cfg_req && !ack_seen) begin
+    else if (cfg_ack && !cfg_req && !ack_seen)
       cfg_ack <= 1'b0;
-    end
+  end
+
+  always_ff @(posedge clk_cfg) begin
+    if (!cfg_rst_n)
+      request <= 1'b0;
+    else if (start)
+      request <= 1'b1;
+    else if (cfg_ack)
+      request <= 1'b0;
   end
 
   // Access fields, held while the request is up
@@ -88,9 +95,9 @@ module vtu_cfg_port (
     end
   end
 
-  // Read data
+  // Read data, held in clk_core while ack_seen is high
   always_ff @(posedge clk_cfg) begin
-    if (finish)
+    if (request && ack_seen && !cfg_ack)
       cfg_rdata <= core_rdata;
   end
 

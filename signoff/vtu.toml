@@ -55,7 +55,7 @@ reason = "scan_mode bypasses the reset synchronizers, so the tester drives the f
 [[crossing]]
 scheme = "reset"
 from = ["u_clkctl.u_core_rst_sync.q"]
-reason = "the synchronized core reset clears the clk_cfg ready synchronizer at once; it is released while the core's ready flag, its data input, is still low, so the release cannot make it metastable"
+reason = "the synchronized core reset clears the clk_cfg ready synchronizer at once, at any point of the clk_cfg cycle; its output reaches the next state of cfg_ack alone, so a reset at the edge that ends an access either finishes it or leaves it to be done again after the walk, never half of each; it is released while the core's ready flag, its data input, is still low, so the release cannot make it metastable"
 
 # Register port handshake
 [[crossing]]
