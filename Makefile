@@ -121,118 +121,10 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	cp $(BUILD)/6_final.gds $(BUILD)/final.gds
 	cp $(BUILD)/6_final.v $(BUILD)/final.v
 
-# ECO on the routed block
-# The ECO reads 6_final.odb, which it never overwrites, so a new ECO starts
-# from the routed block again. It runs in rounds, each in a folder of its
-# own and each timed on sign-off's extraction of the database before it
-# (made as final.odb). In a round the clock ECO (flow/eco_clock.tcl) first
-# moves the leaves of port registers that arrive late towards the mean
-# arrival, judged on the global routes' estimate, and writes that estimate
-# of the nets it changed. The data ECO repairs slew, setup and hold against
-# the extraction with the changed nets estimated: twice the functional mode
-# at SS and FF together, each time on the estimate of what the sessions
-# before rerouted, then hold at FF alone in each mode, as sign-off times
-# it. The last session routes the changed nets and holds every other wire.
-# The result passes through ORFS's final report and GDS merge as 6_1_fill,
-# and the last round's becomes the final.odb, final.gds and final.v that
-# sign-off reads. A new route puts the routed block back into final.*.
-ECO_EXTRACT ?= build/signoff/eco-extract
-inputs_eco = flow/budgets.tcl flow/eco_clock.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_hold.tcl flow/eco_route.tcl \
-	flow/eco_route.sh flow/spef_nets.py flow/wire_shapes.py flow/wire_shorts.tcl flow/constraints/vtu_func.sdc \
-	flow/constraints/vtu_shift.sdc
-ECO_STAGE = $(STAGE_ENV) SPEF_DIR=$(abspath $(3))/$(4) /usr/bin/time -f '$(1) %e s %M KB' -a -o $(BUILD)/logs/stage_times.txt \
-	$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/$(2).tcl 2>&1 | tee $(3)/logs/$(1).log
-
-# The routing session routes every signal net again from its guides;
-# ECO_HELD_ROUTE=1 first tries to hold the untouched wires, which left
-# shorts on run 21 (flow/eco_route.sh). The clock ECO took the fillers
-# out, so its list puts them back.
-ECO_HELD_ROUTE ?= 0
-
-# One round: $(1) its folder, $(2) and $(3) the routed database and GDS it
-# starts from, $(4) the folder of its extraction, $(5) the SDC that goes
-# with the database.
-define eco_round
-$(4)/parasitics/SS.spef: $(3)
-	cp $(2) $(BUILD)/final.odb
-	cp $(3) $(BUILD)/final.gds
-	signoff run signoff/vtu.toml --only parasitics --out $(4)
-
-$(1)/eco_clock.odb: $(4)/parasitics/SS.spef $(STAMPS)/eco
-	rm -rf $(1)
-	@mkdir -p $(1)/logs $(BUILD)/logs
-	INPUT_DB=$(2) OUTPUT_DB=$$@ $$(call ECO_STAGE,eco_clock,eco_clock,$(1),spef)
-	@! grep -E '$$(UNMATCHED)|$$(UNCONSTRAINED)' $(1)/logs/eco_clock.log
-
-# Sign-off's three corners share one set of extraction rules, and so does
-# the estimate.
-$(1)/spef/FF.spef: $(1)/eco_clock.odb
-	@mkdir -p $(1)/spef
-	for corner in SS FF; do \
-	  flow/spef_nets.py $(1)/eco_clock.nets $(1)/eco_clock.removed $(4)/parasitics/$$$$corner.spef \
-	    $(1)/eco_clock.spef $(1)/spef/$$$$corner.spef; \
-	done
-
-# The data ECO runs twice, each time on the extraction with the nets that
-# the sessions before rerouted replaced by their estimate (one file a
-# corner, named after OpenSTA's corner), then hold at FF alone in each mode.
-$(1)/eco_1.odb: $(1)/spef/FF.spef
-	INPUT_DB=$(1)/eco_clock.odb OUTPUT_DB=$$@ $$(call ECO_STAGE,eco_1,eco,$(1),spef)
-	@! grep -E '$$(UNMATCHED)|$$(UNCONSTRAINED)' $(1)/logs/eco_1.log
-
-$(1)/spef_1/FF.spef: $(1)/eco_1.odb
-	@mkdir -p $(1)/spef_1
-	for corner in SS:slow FF:fast; do \
-	  flow/spef_nets.py $(1)/eco_1.nets $(1)/eco_1.removed $(1)/spef/$$$${corner%:*}.spef \
-	    $(1)/eco_1_$$$${corner#*:}.spef $(1)/spef_1/$$$${corner%:*}.spef; \
-	done
-
-$(1)/eco_2.odb: $(1)/spef_1/FF.spef
-	INPUT_DB=$(1)/eco_1.odb OUTPUT_DB=$$@ $$(call ECO_STAGE,eco_2,eco,$(1),spef_1)
-	@! grep -E '$$(UNMATCHED)|$$(UNCONSTRAINED)' $(1)/logs/eco_2.log
-
-$(1)/spef_2/FF.spef: $(1)/eco_2.odb
-	@mkdir -p $(1)/spef_2
-	for corner in SS:slow FF:fast; do \
-	  flow/spef_nets.py $(1)/eco_2.nets $(1)/eco_2.removed $(1)/spef_1/$$$${corner%:*}.spef \
-	    $(1)/eco_2_$$$${corner#*:}.spef $(1)/spef_2/$$$${corner%:*}.spef; \
-	done
-
-$(1)/eco_3.odb: $(1)/spef_2/FF.spef
-	INPUT_DB=$(1)/eco_2.odb OUTPUT_DB=$$@ CORNER=FF ECO_SDC=$(CURDIR)/flow/constraints/vtu_func.sdc $$(call ECO_STAGE,eco_3,eco_hold,$(1),spef_2)
-	@! grep -E '$$(UNMATCHED)|$$(UNCONSTRAINED)' $(1)/logs/eco_3.log
-
-$(1)/eco_4.odb: $(1)/eco_3.odb
-	INPUT_DB=$$< OUTPUT_DB=$$@ CORNER=FF ECO_SDC=$(CURDIR)/flow/constraints/vtu_shift.sdc $$(call ECO_STAGE,eco_4,eco_hold,$(1),spef_2)
-	@! grep -E '$$(UNMATCHED)|$$(UNCONSTRAINED)' $(1)/logs/eco_4.log
-
-$(1)/6_1_fill.odb: $(1)/eco_4.odb
-	$$(STAGE_ENV) OPENROAD=$$(OPENROAD) NUM_CORES=$$(NUM_CORES) STAGE_TIMES=$$(BUILD)/logs/stage_times.txt \
-	ECO_HELD_ROUTE=$$(ECO_HELD_ROUTE) flow/eco_route.sh $(1) $$< $(1)/eco_clock.fillers
-	cp $(5) $(1)/6_1_fill.sdc
-
-$(1)/6_final.gds: $(1)/6_1_fill.odb
-	$$(ORFS_BACKEND) RESULTS_DIR=$(abspath $(1)) LOG_DIR=$(abspath $(1))/logs REPORTS_DIR=$(abspath $(1))/reports do-6_report do-gds
-	cp $(1)/6_final.odb $$(BUILD)/final.odb
-	cp $(1)/6_final.gds $$(BUILD)/final.gds
-	cp $(1)/6_final.v $$(BUILD)/final.v
-endef
-
-# Up to three rounds (ECO_ROUNDS): each repairs what the one before left,
-# timed on that one's own extraction. The default is one, since a round
-# whose routing session routes every signal net again moves the wires that
-# the next round's repairs were timed on (runs/20_clock_eco.rst,
-# runs/21_held_route.rst).
-ECO_ROUNDS ?= 1
-ECO = $(BUILD)/$(word $(ECO_ROUNDS),eco eco2 eco3)
-$(eval $(call eco_round,$(BUILD)/eco,$(BUILD)/6_final.odb,$(BUILD)/6_final.gds,$(ECO_EXTRACT),$(BUILD)/6_final.sdc))
-$(eval $(call eco_round,$(BUILD)/eco2,$(BUILD)/eco/6_final.odb,$(BUILD)/eco/6_final.gds,build/signoff/eco2-extract,$(BUILD)/eco/6_1_fill.sdc))
-$(eval $(call eco_round,$(BUILD)/eco3,$(BUILD)/eco2/6_final.odb,$(BUILD)/eco2/6_final.gds,build/signoff/eco3-extract,$(BUILD)/eco2/6_1_fill.sdc))
-
 # Targets
 PLACED ?= $(BUILD)/8_detail_place.odb
 
-.PHONY: synth floorplan place cts grt route gds eco early check mode-timing ci-flow signoff scan-sim four-state idle-power power image test unit model help \
+.PHONY: synth floorplan place cts grt route gds early check mode-timing ci-flow signoff scan-sim four-state idle-power power image test unit model help \
 	views check-views check-views-lef check-views-liberty check-views-timing clock-latency pin-map port-budgets known-risks
 synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/5_grid.odb
@@ -241,7 +133,6 @@ cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 gds: $(BUILD)/6_final.gds
-eco: $(ECO)/6_final.gds
 
 early: $(PLACED)
 	signoff run signoff/vtu.toml --early $(PLACED)
@@ -266,14 +157,14 @@ mode-timing:
 	done
 
 # Sign-off
-# The command runs in full on final.*, the ECO's result, then the project's
+# The command runs in full on final.*, the routed block, then the project's
 # own scripts. Each runs even when one before it failed, and the target
 # fails if any did. SIGNOFF_ARGS=--record records the figures.
 FINAL_DB = $(BUILD)/final.odb
 FINAL_NETLIST = $(BUILD)/final.v
 
 SIGNOFF_ARGS ?=
-signoff: $(ECO)/6_final.gds views
+signoff: $(BUILD)/6_final.gds views
 	status=0; \
 	signoff run signoff/vtu.toml $(SIGNOFF_ARGS) || status=1; \
 	for target in check check-views scan-sim four-state idle-power; do \
@@ -423,7 +314,7 @@ image: $(FINAL_DB)
 # Bench, mutants and reference model
 test: unit
 	signoff run signoff/vtu.toml --only lock,design,bench,mutants
-	python3 -m pytest -q model flow/tests
+	python3 -m pytest -q model
 	python3 model/gen_vectors.py --check
 
 # Register port under a core reset at the edge that ends an access, in a
@@ -442,6 +333,6 @@ model:
 	MODEL_OUT=$(abspath $(BUILD))/model model/run_models.sh
 
 help:
-	@echo "make test | unit | model | synth | floorplan | place | cts | grt | route | gds | eco | signoff | early | check | mode-timing | scan-sim | four-state | idle-power | power | image | ci-flow"
+	@echo "make test | unit | model | synth | floorplan | place | cts | grt | route | gds | signoff | early | check | mode-timing | scan-sim | four-state | idle-power | power | image | ci-flow"
 	@echo "make views | check-views | check-views-lef | check-views-liberty | check-views-timing"
 	@echo "  BUILD=$(BUILD); PLACED=$(PLACED) for early and check; FINAL=$(FINAL) SPEF_DIR=$(SPEF_DIR) VIEWS=$(VIEWS) for views"

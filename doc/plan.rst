@@ -207,6 +207,12 @@ parity. The second tap's low bits follow from the code: in x,
 tap's bit 0 is 0 for code 0 and 1 otherwise, and the second tap's bit 0 is
 its inverse.
 
+A second tap of weight 0 still gets its place, but no bank word is read
+for it. The second x tap can lie in the other word of the line (code 3 at
+a brick's last texel, or code 0 from ``xlow = 1``), and the second z plane
+always lies in the other bank pair, so reading them would cost bank cycles
+for texels that the lanes multiply by 0.
+
 Pass record
 ~~~~~~~~~~~
 
@@ -406,7 +412,12 @@ Data (vtu_data)
 The data unit works on the head row. It writes the pass's fills into all
 four banks at slot ``{way, set}`` as they come out of the fill buffer (the
 k-th fill to the k-th flagged slot), and reads for each bank, every cycle,
-the word of the lowest slot that is ready and still needed. A slot is
+the word of the lowest slot that is ready and still needed. The words
+that a pass needs (``head_need``, one bit a slot and bank) are decoded by
+``vtu_tapdec`` as the row is loaded into the head: every word that holds a
+tap of the pass, leaving out the second x tap of a pixel whose ``frac_x``
+is 0 and the second z plane of one whose ``frac_z`` is 0. Their staging
+entries keep whatever they held, which the lanes multiply by 0. A slot is
 ready when its lookup is done and, if it waits for a fill, the fill is
 written. Reads of the slots found by the first lookups start while the
 later lookups of the same pass go on: this is the overlap in the latency
@@ -610,12 +621,20 @@ open work.
 Routed ECO
 ----------
 
-The last port-skew, slew, setup and hold misses are repaired on the
-routed block by a scripted ECO (``make eco``) in one to three rounds
-(``ECO_ROUNDS``, one by default), each in a folder of its own
-(``build/vtu/eco``, ``eco2`` and ``eco3``) and each repairing what the
-round before left, on sign-off's extraction of that round's database. The first round starts from ``6_final.odb``, which the
-ECO never writes, so a new ECO starts from the routed block again.
+The routed block is signed off as the flow leaves it (``make gds``).
+The scripted ECO described here repaired port skew, slew, setup and hold
+on run 19's routed block (runs 20 to 22). Its scripts stay in ``flow/``
+(``eco_clock.tcl``, ``eco.tcl``, ``eco_common.tcl``, ``eco_hold.tcl``,
+``eco_route.tcl``, ``eco_route.sh``, ``spef_nets.py``, ``wire_shorts.tcl``,
+``wire_shapes.py`` and ``flow/tests``), outside the build and CI, and run
+at commit 50bf916 with ``make eco`` there.
+
+The ECO works in one to three rounds (``ECO_ROUNDS``, one by default),
+each in a folder of its own (``build/vtu/eco``, ``eco2`` and ``eco3``)
+and each repairing what the round before left, on sign-off's extraction
+of that round's database. The first round starts from ``6_final.odb``,
+which the ECO never writes, so a new ECO starts from the routed block
+again.
 
 Each round starts with the clock ECO (``flow/eco_clock.tcl``). Sign-off
 holds every register on a port path within 45.5 ps of the mean clock
@@ -682,9 +701,8 @@ error, on an SDC name that matches nothing, on an unconstrained endpoint,
 on any routing violation or antenna left after five passes, and on an
 unrouted net. Its result passes through ORFS's final report and GDS merge
 in the round's folder, and the last round's is copied to ``final.odb``,
-``final.gds`` and ``final.v``, which sign-off and our own scripts read. ``make signoff``
-builds the ECO before the views and the sign-off run, and a new route
-puts the routed block back into ``final.*`` until the ECO has run again.
+``final.gds`` and ``final.v``, which sign-off and our own scripts read. A
+new route puts the routed block back into ``final.*``.
 
 The resizer times the nets it changes without wires, because the
 placement estimate cannot be mixed with a SPEF, so a repair that buffers

@@ -30,7 +30,18 @@ disturbing the others. ``model/test_model.py`` holds the worked examples of
 the interface page (the u = 2^40 wrap, the 16 x 16 x 2 level layout) and
 hand-computed blends.
 
-``flow/tests/test_wire_shapes.py`` (``make test`` and CI) runs the ECO
+``tb/cfg_reset_race_tb.sv`` (``make unit``, part of ``make test`` and CI)
+drives ``vtu_cfg_port`` and ``vtu_regs`` alone, with a model of the tag
+walk, and asserts the core reset just after the ``clk_cfg`` edge at which
+``finish`` is high. In one case every flop takes its new value at that
+edge, in the others ``request`` or ``cfg_ack`` is forced to keep its old
+one, as if the reset's fall of ``finish`` had reached only that flop in
+time. Each case then writes 5 to 0x108 and reads 0x108 and 0x104 back,
+and ``cfg_ack`` must never rise during the reset or the walk. It forces
+flops inside the port, so it is not a run of the top-level bench.
+
+``flow/tests/test_wire_shapes.py`` (``python3 -m pytest flow/tests``,
+outside ``make test`` and CI with the rest of the ECO) runs the ECO
 route's short check (``flow/wire_shapes.py``) on small inputs: patches
 read from DEF lines, one line it cannot read, no short, a short on a
 segment, on a via's box and on a patch, and a routed net without shapes.
@@ -55,13 +66,15 @@ misses        469    Working set eight times the cache, seven L2 settings from
 split         280    60 quads of 9 to 32 lines or four lines of one set behind
                      a 200-cycle L2, enough to fill the 64-row queue, then
                      split and one-pass quads mixed at full rate
-directed      632    Lines 0, 64, 65, 128 and 129 missing in one pass, two
+directed      1248   Lines 0, 64, 65, 128 and 129 missing in one pass, two
                      lines of one set in one pass, back-to-back quads on set 65,
                      repeat and clamp at sizes 4, 2 and 1, split pixels of
                      every shape, the worst one-pass hit quad and a one-line
                      quad timed alone, pixel pairs that share a z brick in
                      every pixel order, crowded quads near the repeat edge,
-                     three lines of one set from two pixels
+                     three lines of one set from two pixels,
+                     then two steady windows of 300 all-hit quads whose taps
+                     of weight 0 lie in other words
 special       344    NaN, infinities, denormals of both signs, -0.0, huge and
                      tiny coordinates, levels past ``last_level``, size fields
                      of 0, 11 and above 11, masked and all-masked quads, all
@@ -81,7 +94,12 @@ The workload quads are the ones the throughput goal is measured on, so the
 generator asserts for each of them, from the model's own tap addresses,
 that the quad needs at most four lines and at most two of each set parity,
 that no bank supplies more than two words, and that each pixel's taps lie
-in two words. Every one of them has ``latency_check`` set. The worst
+in two words, counting only taps of non-zero weight. Every one of them has
+``latency_check`` set. The last two windows of ``directed`` hold such
+quads on a clamped 16 x 8 x 8 texture: pixels past the upper x edge, whose
+x taps are both 15, and a pixel below the lower z edge with an x axis that
+lands exactly on a texel. In both the second tap of the weight-0 axis lies
+in another word of its line. The worst
 one-pass quad in ``directed`` uses a 16 x 16 x 2 texture based in set 0:
 its pixels take x taps 0 and 1, z taps 0 and 1, and y taps 1 and 2, 5 and
 6, 9 and 10, 13 and 14, which gives eight lines in eight even sets.
@@ -186,10 +204,11 @@ sign-off gate-level run of the clock-tree netlist from two random starts
 showed ``l2_req_valid`` and ``l2_fill_ready`` still at their power-up
 values there, as the interface allows.
 
-Marks 1 and 2 open and close the steady window of ``workload`` (the first
-quad accepted after mark 1 is the first one counted, and mark 2 takes
-effect after the last counted response). Marks 3 and 4 bound the idle
-window.
+Marks 1 and 2 open and close a steady window (the first quad accepted
+after mark 1 is the first one counted, and mark 2 takes effect after the
+last counted response). The bench fails a window whose responses come
+slower than one every 2.0 cycles. Marks 3 and 4 bound the idle window of
+``workload``.
 
 Alternative responses
 ~~~~~~~~~~~~~~~~~~~~~
