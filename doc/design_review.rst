@@ -91,7 +91,8 @@ measures it.
        an eighth of the core.
      - medium
      - Entries keyed by z parity, so a texel has eight write sources, and
-       the region sized at 70% density, near a sixth of the core.
+       the region sized for 55% density with its top 20 um below the
+       banks (74.7 um square in run 06).
      - floorplan check (staging bounding box against a fifth of the core)
      - closed: 12.3% of the core on run 09's final database
    * - R8

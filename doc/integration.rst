@@ -127,12 +127,13 @@ TT      262.3 ps          221.5-333.6 ps    67.9 ps
 FF      218.9 ps          183.3-283.0 ps    55.7 ps
 ======  ================  ================  ===============
 
-A reset of one domain alone is allowed at any time. A core reset drops
-the quads in flight, clears descriptors, counters and tags, and holds
-``shd_req_ready``, ``l2_fill_ready`` and ``cfg_ack`` low until the tag
-walk ends. A register-port reset returns the handshake to idle and leaves
-quads alone. The interface page gives the outcome of an access that a
-reset cuts.
+A reset of one domain alone is allowed at any time. Each reset must stay
+low for at least one period of its own clock. A core reset drops the
+quads in flight, clears descriptors, counters and tags, and holds
+``shd_req_ready`` and ``l2_fill_ready`` low until the tag walk ends.
+``cfg_ack`` does not rise during the reset or the walk. A register-port
+reset returns the handshake to idle and leaves quads alone. The interface
+page gives the outcome of an access that a reset cuts.
 
 Scan
 ----

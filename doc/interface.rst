@@ -91,7 +91,7 @@ an unmapped address returns 0.
 Address        Name          Type  Contents
 =============  ============  ====  ======================================================
 0x000          CTRL          W     bit 0 INVALIDATE: writing 1 invalidates the cache
-0x004          STATUS        R     bit 0 READY (tag walk done), bit 1 BUSY (quads in flight)
+0x004          STATUS        R     bit 0 READY (tag walk done), bit 1 BUSY (a quad accepted and not yet answered)
 0x008          HIT_COUNT     RW    line lookups that hit, 32 bits, wraps
 0x00C          MISS_COUNT    RW    line lookups that missed, 32 bits, wraps
 0x100 + 16d    DESC_BASE_LO  RW    descriptor d: base byte address bits 31:6 in bits 31:6
@@ -210,6 +210,14 @@ never requested twice by one pass. The block does not snoop memory:
 after software changes a texture in memory, it must write CTRL
 INVALIDATE before it issues quads that should see the new texels.
 
+Each set replaces its least recently used way. The lines that a pass hits
+count as used before its misses are placed, so a miss never takes the way
+of a line that its own pass needs. After a pass that uses both ways of a
+set, the way of the higher line address is the more recent. Example: a
+set holds A in way 0 and B in way 1, and B is the least recently used. A
+pass that needs B and a new line C places C in way 0, over A. A later
+miss in that set then replaces B if C lies above B, and C otherwise.
+
 Line request and fill ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -242,7 +250,8 @@ earliest, and a quad that waits only for that fill answers 11 cycles
 after the fill handshake at the soonest. Counting the cycle in which a
 quad is accepted as cycle 0, a quad with one missing line on an otherwise
 idle unit sends its request in cycle 12, and with an L2 that returns the
-fill 20 cycles after the request handshake it answers in cycle 43.
+fill 20 cycles after the request handshake it answers in cycle 43 (45
+with one lane).
 
 Register port
 ~~~~~~~~~~~~~
@@ -309,12 +318,15 @@ outcomes are correct.
      - The value is a snapshot taken in the cycle the read reaches the
        core.
    * - A core reset (``rst_core_n`` low) alone
-     - Quads in flight are dropped without a response. Descriptors,
-       counters and tags are cleared. ``shd_req_ready``,
-       ``l2_req_valid``, ``l2_fill_ready`` and ``cfg_ack`` are low from
-       the second ``clk_core`` edge of the reset until the tag walk
-       (64 cycles) after the reset ends. The first request is accepted in
-       the cycle after ``shd_req_ready`` rises, or in that cycle itself.
+     - The reset takes hold at the first ``clk_core`` edge after
+       ``rst_core_n`` falls. Quads in flight are dropped without a
+       response, and so is a quad taken at that edge. A response may
+       still leave in the cycle that ends at that edge. Descriptors,
+       counters and tags are cleared. ``shd_req_ready``, ``l2_req_valid``
+       and ``l2_fill_ready`` are low from the second ``clk_core`` edge of
+       the reset until the tag walk (64 cycles) after the reset ends. The
+       first request is accepted in the cycle after ``shd_req_ready``
+       rises, or in that cycle itself.
    * - A core reset during a register access
      - ``cfg_ack`` never rises while the core is in reset or walking its
        tags. A request raised before or during the core reset, or one
@@ -326,8 +338,11 @@ outcomes are correct.
    * - A register-port reset (``rst_cfg_n`` low) alone
      - The clk_cfg side returns to idle and ``cfg_ack`` goes low. An
        access in progress may or may not take effect, and a read may or
-       may not have returned data. Quads are not disturbed. The next
-       access after the reset completes normally.
+       may not have returned data. A CTRL INVALIDATE that has reached the
+       core still completes there, and the next access is acknowledged
+       only after it. Quads are not disturbed. The next access after the
+       reset completes normally. A request that is still high when the
+       reset ends is taken as a new access and completes normally too.
    * - The first access after either reset ends
      - Accepted and completed normally (a request in the first cycle is
        held off by ``shd_req_ready`` or by the register port until the

@@ -42,6 +42,15 @@ The parameter ``LANES`` (1 or 2) sets the number of filter lanes. With two
 lanes the block filters a quad in two cycles, which matches the cache's
 rate of one quad every two cycles.
 
+With two lanes an all-hit stream runs at one quad every two cycles when
+every quad meets these conditions, with taps of weight 0 not counted:
+
+- the quad needs at most four lines, at most two of each set parity,
+- no bank supplies more than two of its words,
+- the taps of each pixel lie in at most two words.
+
+With one lane such a stream runs at one quad every four cycles.
+
 Cycle counting
 ~~~~~~~~~~~~~~
 
@@ -98,14 +107,47 @@ review case N1): eight lines in eight even sets, each giving one word
 from bank 0 and one from bank 1, are read in cycles 10 to 17, one line a
 cycle right behind its lookup, so R = 17 and the quad answers in cycle 26.
 
+The requirement's limit of 28 cycles covers an all-hit quad of one pass
+on an otherwise idle unit and, with two lanes, every quad of a sustained
+all-hit stream that meets the throughput condition of the overview. Split
+quads follow the bound below.
+
 A quad that is split into passes is bounded by the lookup rate of the four
-tag macros. With C lookup cycles over all its passes, all hits and an
-otherwise empty unit, it answers within 18 + (C - 1) + 7 + (4 / LANES - 1)
-cycles, because the next pass's lookups follow the last one without a gap
-and its reads end at most seven cycles after its last lookup. A quad of 32
-lines in 32 even sets (C = 32) is the worst case, 57 cycles with two
-lanes. Misses add the L2's latency and one cycle for every tag write that
-delays a lookup.
+tag macros. For such a quad R is the last read of its last pass. With C
+lookup cycles over all its passes, all hits and an otherwise idle unit,
+it answers within
+
+    18 + C + 7 + (4 / LANES - 1) cycles.
+
+Two delays come on top of the one-pass case. The coalescer spends a cycle
+cutting the first pass, so the first lookup is in cycle 9. A later pass
+whose first lookup finds the head busy waits in the tail register. If its
+lookups are done while the pass ahead still reads, it is written into the
+queue macro, and in the worst case that write falls in the cycle before
+the head pops. The pass then reaches the head three cycles after the pop,
+through the macro read and the prefetch buffer. A pass that takes this
+path reads at most four words from any bank, so its reads end up to nine
+cycles after its last lookup, and R is at most 9 + (C - 1) + 9.
+
+The coalescer needs three cycles to cut and send each further pass (two
+for the last), so a pass of one or two lookups can leave the tag macros
+idle for a cycle or two. In the quads where this happens the last pass
+ends its reads sooner after its last lookup by at least as many cycles,
+and the bound holds for them as well.
+
+Example: four pixels of a 16 x 64 x 16 texture split into passes of eight
+and four lines with three and two lookup cycles (C = 5), looked up in
+cycles 9 to 13. The second pass is complete in the tail register in cycle
+15 while the first still reads, is written into the macro, reaches the
+head in cycle 19 and reads until cycle 22. The quad answers in cycle 31
+with two lanes and 33 with one, which is the bound.
+
+Each z plane of a pixel holds at most two lines of each set parity, and a
+quad has at most eight planes, so C is at most 16 and no split all-hit
+quad takes more than 42 cycles with two lanes or 44 with one. Sixteen
+lines in sixteen even sets, eight a pass, give C = 16 and answer in cycle
+35 with two lanes. Misses add the L2's latency and one cycle for every
+tag write that delays a lookup.
 
 Miss latency
 ~~~~~~~~~~~~
@@ -127,12 +169,13 @@ Cycle   Event
 23 + L  ``shd_rsp_valid`` high (LANES = 2)
 ======  =====================================================================
 
-With the 20-cycle L2 of the bench this is cycle 43. The request register
-loads at the same edge as the tag unit's own request flop did, so it adds
-nothing, and the fill buffer adds one cycle against a write straight from
-the pins. The later fills of a pass follow at best one every two cycles,
-because the fill port is shut in the cycle after a fill is taken and the
-banks are read in the cycle after a write.
+With the 20-cycle L2 of the bench this is cycle 43 with two lanes and 45
+with one. The request register loads at the same edge as the tag unit's
+own request flop did, so it adds nothing, and the fill buffer adds one
+cycle against a write straight from the pins. The later fills of a pass
+follow at best one every two cycles, because the fill port is shut in the
+cycle after a fill is taken and the banks are read in the cycle after a
+write.
 
 Cycle budget
 ~~~~~~~~~~~~
@@ -280,10 +323,10 @@ with no slots. The quad's last pass has ``last`` set.
 
 The coalescer takes pixels in order 0 to 3. It places a pixel whole in
 the current pass when the lines that it adds keep the pass within the
-rules. Otherwise it places the pixel's lower plane if that fits, closes
-the pass, and continues with what is left of the pixel in a new pass.
-Line order within each pass is ascending, which makes the line masks
-above well defined.
+rules. Otherwise it places the plane of its first z tap if that fits,
+closes the pass, and continues with what is left of the pixel in a new
+pass. Line order within each pass is ascending, which makes the line
+masks above well defined.
 
 Units
 -----
@@ -549,10 +592,15 @@ towards the tag and coalescer logic, next to the L2 request pins. The
 shader pins take the west edge, the L2 pins the north edge, and the
 register port, clocks, resets and scan pins the south edge.
 
-The staging file (about 2,600 um2 of cells) is fenced at the core centre
-below the banks in a square of 61 um, which holds its cells at about 70%
-density. Its placed box in run 03 is 8.8% of the core, against the
-limit of a fifth. The lanes are left to the placer.
+The staging file's cells are fenced in an exclusive region on the core's
+centre line below the banks. The floorplan sizes the region for 55%
+density and makes it square where the height allows, with its top edge
+20 um below the banks, which leaves room for the bank output registers
+and the wires from the banks' pins to the fence. In run 06 this put
+3,067 um2 of staging cells in a fence of 74.7 x 74.7 um. The floorplan
+stops with an error if the region would exceed a fifth of the core. The
+file's placed box is 12.3% of the core on run 09's final database,
+against the limit of a fifth. The lanes are left to the placer.
 
 The power grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7
 straps at 21.6 um to stitch M6 to M8, M8 straps at 10.8 um and M9 straps
