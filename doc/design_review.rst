@@ -101,8 +101,12 @@ measures it.
        the core reset.
      - medium
      - ``cfg_ack`` rises only while a synchronized core-ready flag is
-       high; an access cut by a core reset completes after it.
-     - bench ``resets`` (core reset at each handshake phase)
+       high; an access cut by a core reset completes after it. The core
+       reset clears that flag at any point of the ``clk_cfg`` cycle, so
+       only ``cfg_ack``'s flop takes it: the request falls on ``cfg_ack``
+       and the read data loads on the synchronized acknowledge.
+     - bench ``resets`` (core reset at each handshake phase), unit bench
+       ``tb/cfg_reset_race_tb.sv`` (reset at the edge that ends an access)
      - closed: passes in CI
    * - R9
      - A quad that needs three lines in each of four sets splits into two

@@ -49,10 +49,11 @@ Register port
 The register port runs on ``clk_cfg`` at 250 MHz, asynchronous to
 ``clk_core``. It is a four-phase handshake with held data: the master
 keeps ``cfg_addr``, ``cfg_we`` and ``cfg_wdata`` stable while ``cfg_req``
-is high and drops ``cfg_req`` only after ``cfg_ack`` rises. An access
-takes about four ``clk_cfg`` cycles plus four ``clk_core`` cycles, except
-a CTRL invalidate, which is acknowledged once the unit has drained and
-its tags are clear. Software should write descriptors while no quad that
+is high and drops ``cfg_req`` only after ``cfg_ack`` rises. On a ready
+unit ``cfg_ack`` rises at most five ``clk_cfg`` cycles after ``cfg_req``
+and falls at most four after it (the interface page gives the
+conditions), except for a CTRL invalidate, which is acknowledged once the
+unit has drained and its tags are clear. Software should write descriptors while no quad that
 uses them is in flight (STATUS BUSY low), and must write CTRL INVALIDATE
 after it changes a texture in memory.
 

@@ -267,8 +267,10 @@ The port is a four-phase handshake in the clk_cfg domain:
 3. The master drops ``cfg_req``; the VTU then drops ``cfg_ack``.
 4. The master may raise ``cfg_req`` again once ``cfg_ack`` is low.
 
-An access takes about four clk_cfg cycles plus four clk_core cycles. A
-write to CTRL with INVALIDATE set is acknowledged only after the
+With the unit ready (not in a core reset or its tag walk), clk_core at
+1.1 GHz and a master clocked by clk_cfg, ``cfg_ack`` rises at most five
+clk_cfg cycles after ``cfg_req`` rises, and falls at most four clk_cfg
+cycles after ``cfg_req`` falls. A write to CTRL with INVALIDATE set is acknowledged only after the
 invalidation is complete (see below), so it can take several microseconds
 under traffic.
 
@@ -324,8 +326,9 @@ outcomes are correct.
        still leave in the cycle that ends at that edge. Descriptors,
        counters and tags are cleared. ``shd_req_ready``, ``l2_req_valid``
        and ``l2_fill_ready`` are low from the second ``clk_core`` edge of
-       the reset until the tag walk (64 cycles) after the reset ends. The
-       first request is accepted in the cycle after ``shd_req_ready``
+       the reset until the tag walk after the reset ends.
+       ``shd_req_ready`` rises at most 68 ``clk_core`` cycles after
+       ``rst_core_n`` rises. The first request is accepted in the cycle after ``shd_req_ready``
        rises, or in that cycle itself.
    * - A core reset during a register access
      - ``cfg_ack`` never rises while the core is in reset or walking its
