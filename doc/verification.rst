@@ -282,8 +282,8 @@ Mutants
 
 The mutant check (``signoff run signoff/vtu.toml --only mutants``) passes
 its bars. The draw of run 06's RTL left the five survivors in the table
-below. On run 07's RTL, and again on run 10's, it catches 28 of 30 and
-19 of 20, and the three
+below. On run 07's RTL, again on run 10's and on run 23's, it catches
+28 of 30 and 19 of 20, and the three
 survivors, numbered 12, 21 and 103 in that draw, are the mutants 12, 19
 and 102 of the table; 104 and 105 were not drawn. None of them changes an
 output port in any cycle, so the bench cannot catch them, and we keep the
@@ -292,7 +292,7 @@ reasoning for each one here.
 ========  ===========================  ==============================================
 Survivor  Mutant                       Why no port sees it
 ========  ===========================  ==============================================
-12        ``vtu_queue.sv`` line 146,   The extra bits arrive only while the head row
+12        ``vtu_queue.sv`` line 147,   The extra bits arrive only while the head row
           ``head_done`` takes          is complete (the update belongs to the row
           ``q_upd_done`` in every      behind it) or while there is no head row. A
           cycle without a head load    complete head already has all the slots that
