@@ -137,5 +137,6 @@ for window in steady idle; do
   grep -q "^TRACE $work/$window.vcd " "$work/$window.log" || fail "$window trace run ended early (see $work/$window.log)"
   [[ -s $work/$window.vcd ]] || fail "no trace $work/$window.vcd"
 done
+python3 scripts/vcd_ids.py "$work"/steady.vcd "$work"/idle.vcd || fail "cannot rename the traces' '#' codes"
 run_s=$(( $(date +%s) - run_start ))
 echo "$name: gate-level build $build_s s, workload run and traces $run_s s"
