@@ -29,6 +29,7 @@ Run  Commit        Stage reached    WNS (ps)    TNS (ns)    Hold    Overflow  DR
 20   5dce028*      ECO, sign-off    -40.7       -0.304      -0.7    0         0    27,978 (62%)    20_clock_eco
 21   c5067cf*      ECO, sign-off    +10.8       0           +8.2    0         0    28,083 (62%)    21_held_route
 22   105efae*      ECO route        --          --          --      --        25   --              22_special_held
+23   6a828dc       GDS, sign-off    -6.6        -0.007      -15.9   0         0    27,971 (62%)    23_rtl_mends
 ===  ============  ===============  ==========  ==========  ======  ========  ===  ==============  =====================
 
 Run 02 is the synthesis with ``LANES = 1`` that decided the lane count.
@@ -85,3 +86,8 @@ the held wires as special boxes (commits 9868e35 to 105efae, as
 ``22_special_held`` lists); its DRC count is the router's 25 violations
 after its first held session, which later sessions did not lower, so it
 has no routed database, extraction or sign-off.
+Run 23 is the RTL of commit 6a828dc (taps of weight 0 read no bank word,
+and the register port's race at a core reset) taken from an empty build
+folder to GDS with the flow's default thread counts and signed off as
+routed, without an ECO; its slack and hold are sign-off's, its DRC count
+the router's and its area ``make check``'s (``23_rtl_mends``).
