@@ -51,7 +51,7 @@ The register port runs on ``clk_cfg`` at 250 MHz, asynchronous to
 keeps ``cfg_addr``, ``cfg_we`` and ``cfg_wdata`` stable while ``cfg_req``
 is high and drops ``cfg_req`` only after ``cfg_ack`` rises. On a ready
 unit ``cfg_ack`` rises at most five ``clk_cfg`` cycles after ``cfg_req``
-and falls at most four after it (the interface page gives the
+and falls at most four after ``cfg_req`` falls (the interface page gives the
 conditions), except for a CTRL invalidate, which is acknowledged once the
 unit has drained and its tags are clear. Software should write descriptors while no quad that
 uses them is in flight (STATUS BUSY low), and must write CTRL INVALIDATE

@@ -286,7 +286,7 @@ Bits       Field                Meaning
 95:0       ``frac``             pixel p: x in 24p+7:24p, y 24p+15:24p+8, z 24p+23:24p+16
 159:96     ``slot``             slot j in 96+8j+7:96+8j: way (bit 7) and set (6:0)
 167:160    ``fill``             bit j: slot j waits for its fill
-175:168    ``pass_code``        pixel p in 168+2p+1:168+2p: 0 absent, 1 whole, 2 lower z plane, 3 upper z plane
+175:168    ``pass_code``        pixel p in 168+2p+1:168+2p: 0 absent, 1 whole, 2 plane of the first z tap, 3 plane of the second z tap
 239:176    ``tap_map``          pixel p in 176+16p+15:176+16p, below
 240        ``last``             last pass of the quad
 253:241    ``tag``              the quad's tag

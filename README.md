@@ -27,13 +27,6 @@ and 69 pins are over the slew limit at SS. LVS, DRC, routing, clocks
 simulation, IR drop and the goals pass. The open items are listed in
 `signoff/pending`.
 
-Commit 6a828dc mends two faults of the RTL. Taps of weight 0 no longer
-cost bank reads, so an all-hit stream within the throughput condition
-keeps one quad every two cycles when its pixels clamp or point-sample an
-axis (it had run at up to 4.0 cycles a quad). A core reset at the edge
-that ends a register access can no longer leave the port's request and
-`cfg_ack` both high, which had lost the next access.
-
 The ECO that ran on run 19's routed block (runs 20 to 22: clock leaves
 of late port registers, slew, setup and hold repair, and its routing
 sessions) is not part of the build or of CI. Its scripts stay in
