@@ -63,9 +63,11 @@ misses        469    Working set eight times the cache, seven L2 settings from
                      1 to 300 cycles with withheld fills and request stalls,
                      each footprint issued twice back to back in a third of cases,
                      descriptors changed between bursts
-split         280    60 quads of 9 to 32 lines or four lines of one set behind
+split         328    60 quads of 9 to 32 lines or four lines of one set behind
                      a 200-cycle L2, enough to fill the 64-row queue, then
-                     split and one-pass quads mixed at full rate
+                     split and one-pass quads mixed at full rate, then 48
+                     quads with three lines of one set in pixels 0, 2 and 3
+                     and none in pixel 1, behind a slow and a fast L2
 directed      1248   Lines 0, 64, 65, 128 and 129 missing in one pass, two
                      lines of one set in one pass, back-to-back quads on set 65,
                      repeat and clamp at sizes 4, 2 and 1, split pixels of
@@ -125,6 +127,19 @@ with a second y brick in another set. Right before each such quad, a quad
 reads the line whose tag is the OR of the tags of the two higher lines of
 that set. A pass that wrongly kept all three lines would compare those two
 as one slot, hit on that line and return its texels.
+
+The last part of ``split`` puts a set's third line in a later pixel when
+the two lines before it come from pixel 0 and from pixel 2 or 3, and
+pixel 1 has no line of that set. The coalescer counts a row's earlier
+lines of its set in groups of four rows, one group for each pixel, so
+these quads reach the terms that pair group 0 with group 2 or 3 alone.
+They come in four shapes: one line in each of pixels 0, 2 and 3 with
+pixel 1 in another set of the same parity, the same with pixel 1 masked,
+two lines in pixel 2 (its y taps span two brick rows) with pixel 3 in
+the other set, and two lines in pixel 3 with pixel 2 in the other set. The texture's row pitch of 128 lines puts every brick row of an
+x brick in one set. Each quad is issued twice in a row, so the second
+copy finds some of the set's lines resident, and the part runs once
+behind a 200-cycle L2 and once at full rate.
 
 The last core resets in ``resets`` come right after bursts of 8 to 12
 quads that each need eight lines in eight even sets, so the tag unit is

@@ -688,6 +688,44 @@ def build_split(script):
             pixels = random_pixels(rng, script.vtu.registers.descriptors[desc], "magnified")
         script.quad(pixels, desc)
     script.drain()
+
+    # Third line of one set, where the two before it come from pixel 0 and
+    # from pixel 2 or 3 and pixel 1 has no line of that set: the pass must
+    # end before the third line. Taps that start on a brick's first texel
+    # in x and z stay in one brick on those axes, and a y tap on a brick's
+    # second row reaches the next brick row, which is the same set. Brick
+    # rows are taken even, so that such a tap meets no other pixel's line.
+    def brick_pixel(bx, by, bz, cross_y=False):
+        taps = (4 * bx, 2 * by + int(cross_y), 2 * bz)
+        return tap_pixel(pitched, 0, taps, random_weights(rng))
+
+    def gap_quad(shape):
+        bx = rng.randrange(0, 127)
+        other = (bx + 2 * rng.randrange(1, 60)) % 128
+        spots = rng.sample([(by, bz) for by in range(0, 31, 2) for bz in range(2)], 5)
+        pixels = [brick_pixel(bx, *spots[0]),
+                  brick_pixel(other, *spots[1]),
+                  brick_pixel(bx, *spots[2], cross_y=(shape == "pixel 2 twice")),
+                  brick_pixel(bx, *spots[3], cross_y=(shape == "pixel 3 twice"))]
+        if shape == "pixel 2 twice":
+            pixels[3] = brick_pixel(other, *spots[4])
+        if shape == "pixel 3 twice":
+            pixels[2] = brick_pixel(other, *spots[4])
+        mask = 0b1101 if shape == "pixel 1 masked" else 0xF
+        in_set = [line for line in quad_lines(pitched, Quad(pixels, 1, mask))[0]
+                  if line & 0x7F == bx]
+        assert len(in_set) == 3, (shape, in_set)
+        return pixels, mask
+
+    shapes = ["pixels 0, 2 and 3", "pixel 1 masked", "pixel 2 twice", "pixel 3 twice"]
+    for mode in [(200, 260), (20, 40, 16, 16)]:
+        script.l2_mode(*mode)
+        for _ in range(12):
+            pixels, mask = gap_quad(rng.choice(shapes))
+            # The second copy finds some of the set's lines resident
+            for _ in range(2):
+                script.quad(pixels, 1, mask)
+        script.drain()
     script.end()
 
 
